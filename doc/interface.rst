@@ -204,8 +204,8 @@ messages, every feed word offered is accepted in its cycle: 1,000 messages per
 1,000 cycles. Held records back up through the slices and the dispatcher, and
 ``feed_tready`` then falls; the book never drops an operation to keep the rate.
 
-Latency, counted from the edge that accepts a feed word to the first edge at
-which ``trig_valid`` is high with its record, is at most 18 cycles while the
+Latency, counted in cycles from the edge that accepts a feed word to the edge
+that raises ``trig_valid`` with its record, is at most 18 cycles while the
 trigger port is ready and no other record is waiting ahead of it. The design
 reaches 16.
 
@@ -240,9 +240,9 @@ Address    Register                  Access Contents
 0x003      ``EMPTY_SLOT_ERRORS``     RO     modify, execute or delete of an empty reference
 0xS00      ``SLICE_STATUS``          RO     [0] ``CLAMPED``, 0 in this revision
 0xS01      ``OVERFLOW_COUNT``        RO     level operations that carried out of a field
-0xS1i*4+0  ``TRIG_ENABLE``           RW     [0] spread, [1] imbalance, [2] crossing
-0xS1i*4+1  ``SPREAD_THRESHOLD``      RW     [6:0] ticks
-0xS1i*4+2  ``IMBALANCE_THRESHOLD``   RW     [25:0] quantity
+0xS10+4i   ``TRIG_ENABLE``           RW     [0] spread, [1] imbalance, [2] crossing
+0xS11+4i   ``SPREAD_THRESHOLD``      RW     [6:0] ticks
+0xS12+4i   ``IMBALANCE_THRESHOLD``   RW     [25:0] quantity
 ========== ========================= ====== ==========================================
 
 ``S`` is the slice number plus one (1 to 4), and ``i`` (0 to 7) selects the
@@ -304,7 +304,8 @@ Slice interface
 
 The slice ``obe_slice`` keeps instruments ``8s`` to ``8s+7``. Every port but
 ``clk``, ``scan_en``, ``test_mode`` and the scan ports is registered on both
-sides of the boundary.
+sides of the boundary. On the top's side, ``rst_n`` comes from the last stage
+of the core reset synchronizer, which test mode bypasses.
 
 =================== ===== ======= ===============================================
 Port                Dir   Width   Description

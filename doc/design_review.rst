@@ -1,0 +1,195 @@
+Aboyne-OBE design review
+========================
+
+Before design work the plan was reviewed with only the requirements and the
+plan at hand, by working concrete cases through it to break it. Each row gives
+a fault with the case that shows it, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are those of the
+top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``trig_ready`` is held low while slice 0 takes one operation a cycle,
+       each raising a record. Five operations between lookup and the FIFO
+       can't stall and ``op_ready`` reaches the dispatcher two cycles late, so
+       a two-entry skid overflows, and the table stages and the top's single
+       capture register lose data the same way.
+     - serious
+     - Every threshold counts the stages that can't stop and the link's
+       four-register round trip. The ingress holds four operations,
+       ``op_ready`` falls early enough for the FIFO to take every record in
+       flight, the parser is held at four free queue entries, and the top
+       keeps four records per slice.
+     - bench run backpressure
+   * - R2
+     - Adds of 100 at tick 40, 5 at tick 41 and 100 at tick 40 reach
+       instrument 3 (bid) in consecutive cycles. The third reads tick 40 on
+       the edge where the first is written and gets the old word, so the
+       level ends at 1,100 instead of 1,200.
+     - serious
+     - Results are forwarded from both the accumulate and the write-back
+       register, with the tick matches made at lookup, into the accumulate
+       and into the prefetched level.
+     - bench run forwarding, make model (slice pipeline)
+   * - R3
+     - Bids are occupied at 93 to 100 with [100 99 98 97 | 96 95] held. An add
+       at 101 and then a delete of the last order at 100 prefetch 94, because
+       the list still shows 95 as deepest, and two more best-level deletes
+       show [98 97 96 94] against the true [98 97 96 95].
+     - serious
+     - Lookup treats the two operations ahead as done, a tick under an
+       in-flight prefetch counts as held, the prefetch pointer advances at
+       lookup, and a pushed-out level waits in a victim register.
+     - make model (slice pipeline), bench run sequences
+   * - R4
+     - Instrument 12 has crossing enabled and ``rst_n`` is held for 32 cycles
+       in mid-traffic. The threshold and list registers sit behind clock gates
+       that stay closed, so the old threshold fires after initialization and a
+       stale held level is written back into the cleared ladder.
+     - serious
+     - Each clock gate's enable includes its domain's reset and the
+       initialization pass, and reset clears the held lists and the
+       occupancy map.
+     - bench run reset_core
+   * - R5
+     - Two adds of 8,388,608 at one level give a quantity of 0, and 256 adds
+       of 65,536 give count 0, so a level with 256 resting orders leaves the
+       book.
+     - serious
+     - The 64-bit ladder word can't hold wider fields. The specification
+       states the feed's limits of 255 orders and 16,777,215 a level, and a
+       carry out of either field counts in ``OVERFLOW_COUNT``.
+     - bench run limits
+   * - R6
+     - Bid tick 50 holds orders of 100 and 200. An execute of 150 on the first
+       leaves {150, 1}, and deleting the second wraps the level to 16,777,166
+       with no order behind it. The operation carried no kind, so the ECO
+       could not tell an execute from a delete.
+     - serious
+     - A level whose count reaches zero is written as zero, occupancy follows
+       the count alone, and every operation carries its kind.
+     - bench run sequences, the ECO revision's bench (not built yet)
+   * - R7
+     - ``rst_n`` falls 300 ps after edge k. ``feed_tready`` is a synchronously
+       reset flip-flop and stays high until k+1, where the source completes a
+       transfer that the same edge throws away.
+     - serious
+     - ``feed_tready``, ``trig_valid`` and ``reg_ack`` are gated by their
+       domain's reset after their last flip-flop.
+     - bench run reset_core
+   * - R8
+     - With every slice boundary signal registered, the top's flip-flop on
+       ``scan_en`` is itself a scan flip-flop. In shift it loads chain data,
+       so the slice's ``scan_en`` toggles with the pattern and its chains
+       break.
+     - serious
+     - ``clk``, ``scan_en``, ``test_mode`` and the scan ports are buffered
+       only at the slice boundary.
+     - the scan shift simulation (both levels)
+   * - R9
+     - The slice's supply pins are its whole M5 straps, so its own run feeds
+       every strap as an ideal source while the top's run draws the slice's
+       current at those pins. The drop along the straps between the top's
+       vias, about 6 mV at 50 mW with vias 30 um apart, is seen by neither.
+     - serious
+     - The slice's sign-off is fed at the top's via landings (its power
+       sources), and the top's straps over each slice stand at most 20 um
+       apart. With the macros' full power the specification tightens this to
+       6.4 um and at least 0.36 um of VDD strap across each register file.
+     - the slice's IR run with sources at the via landings, the top's IR run
+   * - R10
+     - The register file's Liberty gives 1.345 pJ for each edge of each of its
+       two clock pins, about 5.7 mW at 1.06 GHz, and the 2048x39 about 2.9 mW,
+       against the assumed 4 and 6 mW.
+     - minor
+     - None to the requirement. The IR analysis adds the assumed power to the
+       Liberty's, which errs on the safe side, and the specification plans
+       with the sums.
+     - the power report's macro figures, quoted in the IR run record
+   * - R11
+     - The 28 um band between the slice's macro rows (about 3,600 um2) would
+       hold the lists, the map, the accumulate and the trigger logic, about
+       2,700 um2 before tree, hold and repair cells, where 1,680 macro nets
+       arrive.
+     - minor
+     - The occupancy map, the count state and the reserve levels go beside
+       the macro rows, which leaves the band about 55% full.
+     - the first placement's density and congestion maps
+   * - R12
+     - Every register request waited for initialization to end, so
+       ``STATUS.INIT_BUSY`` could only be read as 0.
+     - minor
+     - Register accesses are served during initialization, and only the feed
+       waits.
+     - bench run registers
+
+Second review
+-------------
+
+A second reading of the revised plan worked five more cases through it.
+Nothing was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Operation A deletes the only order of the unheld level L just behind
+       the held ones, and B then deletes the best level's only order. B must
+       prefetch the next level M, not L, but learning that L empties takes the
+       macro data, the forwarding mux, the count decrement, the zero test and
+       the 128-bit search in one cycle.
+     - serious
+     - A registered, saturated count state (empty, one, more) beside each
+       occupancy bit and with each in-flight result tells lookup early
+       whether the operation ahead empties its level.
+     - bench run sequences, make model (slice pipeline)
+   * - 2
+     - Orders of 10, 5 and 5 rest on one level. With the ECO, an execute of 25
+       on the first clamps the level to {0, 2}, and deleting the second then
+       computes 0 - 5, which wraps to about 16.7 million.
+     - serious
+     - The changed revision clamps every operation that would take the
+       quantity below zero, and sets ``CLAMPED`` for executes only.
+     - the ECO revision's bench (not built yet)
+   * - 3
+     - An operation on the level that the operation just ahead is prefetching
+       has no accumulate source for it, since the prefetched value has not
+       reached the list.
+     - serious
+     - The corrected prefetched level is registered and becomes a fifth
+       accumulate source.
+     - bench run sequences, make model (slice pipeline)
+   * - 4
+     - The base revision reserves area for the ECO's clamp but no time in the
+       one-cycle accumulate loop, so the clamp may miss setup on a frozen
+       placement.
+     - serious
+     - The clamp's added delay is measured on a trial netlist and kept as
+       extra setup slack on the accumulate result registers at base
+       sign-off. The figure is pending that measurement.
+     - a timing check of the accumulate endpoints (own script, not built yet)
+   * - 5
+     - The top's IR analysis has no stated power for the four slices, so it
+       can pass while drawing too little current at their landings.
+     - serious
+     - The top's IR run takes each slice's power from the slice's own
+       sign-off run, drawn at its supply landings, and fails if that run is
+       missing.
+     - the top's IR run
