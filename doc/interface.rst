@@ -125,6 +125,11 @@ count sum falls outside 0 to 255, or whose quantity sum falls outside 0 to
 16,777,215, adds one to its slice's ``OVERFLOW_COUNT`` (once, even if both
 fields carry). An execute larger than the level's quantity is such a case in
 this revision: the level's quantity wraps and the operation is counted.
+Quantity wraps are exact. A count that carries out of 255 empties the level
+like any count that reaches zero, but the held levels of that side of the
+instrument, and so its imbalance, best tick and triggers, are not specified
+from then until the next core reset. Other instruments, the other side and
+the counters are not affected.
 
 Operations on one level take effect in message order, one per cycle, with no
 stall for repeated ticks.
@@ -246,7 +251,7 @@ Address    Register                  Access Contents
 ========== ========================= ====== ==========================================
 
 ``S`` is the slice number plus one (1 to 4), and ``i`` (0 to 7) selects the
-instrument ``8s+i``, so instrument 13 has its ``TRIG_ENABLE`` at 0x214. The
+instrument ``8s+i``, so instrument 13 has its ``TRIG_ENABLE`` at 0x224. The
 counters are 32 bits and wrap. Every register resets to 0, so every trigger is
 disabled after reset.
 

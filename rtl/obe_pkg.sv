@@ -3,7 +3,7 @@ package obe_pkg;
 
   // sorted levels kept per side, and the reserve behind them
   localparam int BOOK_DEPTH = 4;
-  localparam int RESERVE_DEPTH = 3;
+  localparam int RESERVE_DEPTH = 0;
 
   // book geometry
   localparam int SLICES = 4;
