@@ -8,6 +8,7 @@ module obe_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,6 +20,19 @@ module obe_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Bypass mux as kit cells. Written as RTL, synthesis merged the raw reset into
+  // the functional term, and case analysis on test_mode no longer cut it.
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(functional),
+    .B2(stage2),
+    .Y(rst_sync_n)
+  );
 
 endmodule
