@@ -1,0 +1,167 @@
+# Layout of both levels up to global placement with scan stitched
+
+PNR ?= laypnr
+PNR_THREADS ?= 4
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+SLICE_LAYOUT = build/obe_slice
+TOP_LAYOUT = build/aboyne_obe
+SLICE_NETLIST = $(SLICE_LAYOUT)/synth/obe_slice.v
+TOP_NETLIST = $(TOP_LAYOUT)/synth/aboyne_obe.v
+SLICE_SDC = constraints/obe_slice_func.sdc
+TOP_SDC = constraints/aboyne_obe_func.sdc
+PLATFORM_TCL = flow/common/platform.tcl
+SCAN_TCL = flow/common/scan.tcl
+REPORT_TCL = flow/common/report.tcl flow/common/gate.tcl
+SLICE_SETTINGS = flow/obe_slice/settings.tcl $(PLATFORM_TCL)
+TOP_SETTINGS = flow/aboyne_obe/settings.tcl $(PLATFORM_TCL)
+SLICE_VIEWS = $(SLICE_LAYOUT)/abstract/obe_slice.lef $(foreach corner,SS TT FF,$(SLICE_LAYOUT)/abstract/obe_slice_$(corner).lib)
+
+# A stage runs again only when the content of an input or the tool's version
+# changes. Its inputs.sum is rewritten only then, so a new date alone redoes nothing.
+STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(PNR_VERSION)'; } > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE floorplan-slice pdn-slice scan-slice place-slice stitch-slice timing-slice \
+	abstract-slice check-floorplan-slice check-floorplan-bad check-gate-bad layout-ci-slice picture-slice \
+	floorplan-top pdn-top scan-top place-top stitch-top timing-top check-floorplan-top picture-top
+FORCE:
+
+# slice stages
+$(SLICE_LAYOUT)/floorplan/inputs.sum: $(SLICE_NETLIST) $(SLICE_SDC) flow/obe_slice/floorplan.tcl flow/obe_slice/pins.tcl $(SLICE_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/floorplan/obe_slice.odb: $(SLICE_LAYOUT)/floorplan/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/floorplan.tcl
+
+$(SLICE_LAYOUT)/pdn/inputs.sum: $(SLICE_LAYOUT)/floorplan/obe_slice.odb flow/obe_slice/pdn.tcl $(SLICE_SETTINGS) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/pdn/obe_slice.odb: $(SLICE_LAYOUT)/pdn/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/pdn.tcl
+
+$(SLICE_LAYOUT)/scan_swap/inputs.sum: $(SLICE_LAYOUT)/pdn/obe_slice.odb flow/obe_slice/scan_swap.tcl $(SLICE_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/scan_swap/obe_slice.odb: $(SLICE_LAYOUT)/scan_swap/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/scan_swap.tcl
+
+$(SLICE_LAYOUT)/place/inputs.sum: $(SLICE_LAYOUT)/scan_swap/obe_slice.odb $(SLICE_SDC) flow/obe_slice/place.tcl $(SLICE_SETTINGS) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/place/obe_slice.odb: $(SLICE_LAYOUT)/place/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/place.tcl
+
+$(SLICE_LAYOUT)/stitch/inputs.sum: $(SLICE_LAYOUT)/place/obe_slice.odb $(SLICE_SDC) flow/obe_slice/scan_stitch.tcl flow/obe_slice/pins.tcl $(SLICE_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/stitch/obe_slice.odb: $(SLICE_LAYOUT)/stitch/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/scan_stitch.tcl
+
+$(SLICE_LAYOUT)/timing/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/timing.tcl $(SLICE_SETTINGS) $(REPORT_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/timing/summary.txt: $(SLICE_LAYOUT)/timing/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/timing.tcl
+
+$(SLICE_LAYOUT)/abstract/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/abstract.tcl $(SLICE_SETTINGS) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/abstract/obe_slice_%.lib: $(SLICE_LAYOUT)/abstract/inputs.sum
+	ABSTRACT_CORNER=$* $(PNR_RUN) -log $(@D)/run_$*.log flow/obe_slice/abstract.tcl
+$(SLICE_LAYOUT)/abstract/obe_slice.lef: $(SLICE_LAYOUT)/abstract/obe_slice_SS.lib
+
+$(SLICE_LAYOUT)/check/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/check_floorplan.tcl $(SLICE_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/check/floorplan.txt: $(SLICE_LAYOUT)/check/inputs.sum
+	CHECK_LEVEL=obe_slice CHECK_DB=$(SLICE_LAYOUT)/stitch/obe_slice.odb $(PNR_RUN) -log $(@D)/run.log flow/check_floorplan.tcl > $@
+
+floorplan-slice: $(SLICE_LAYOUT)/floorplan/obe_slice.odb
+pdn-slice: $(SLICE_LAYOUT)/pdn/obe_slice.odb
+scan-slice: $(SLICE_LAYOUT)/scan_swap/obe_slice.odb
+place-slice: $(SLICE_LAYOUT)/place/obe_slice.odb
+stitch-slice: $(SLICE_LAYOUT)/stitch/obe_slice.odb
+timing-slice: $(SLICE_LAYOUT)/timing/summary.txt
+abstract-slice: $(SLICE_VIEWS)
+check-floorplan-slice: $(SLICE_LAYOUT)/check/floorplan.txt
+layout-ci-slice: timing-slice check-floorplan-slice check-floorplan-bad check-gate-bad
+
+# The bad case must fail on the checks that it was made for.
+check-floorplan-bad: $(SLICE_LAYOUT)/stitch/obe_slice.odb
+	@mkdir -p build/pnr_checks
+	CHECK_LEVEL=obe_slice CHECK_DB=tests/cases/floorplan_bad.def $(PNR_RUN) -log build/pnr_checks/run.log \
+		flow/check_floorplan.tcl > build/pnr_checks/floorplan.txt; test $$? -ne 0
+	grep -q "^FAIL macros" build/pnr_checks/floorplan.txt
+	grep -q "^FAIL pins" build/pnr_checks/floorplan.txt
+	grep -q "^FAIL channels" build/pnr_checks/floorplan.txt
+	$(PNR_RUN) -log build/pnr_checks/break.log tests/cases/scan_chain_break.tcl
+	CHECK_LEVEL=obe_slice CHECK_DB=build/pnr_checks/chain_break.odb $(PNR_RUN) -log build/pnr_checks/chains.log \
+		flow/check_floorplan.tcl > build/pnr_checks/chains.txt; test $$? -ne 0
+	grep -q "^FAIL chains" build/pnr_checks/chains.txt
+	@echo "the bad floorplan and the broken chain fail as they should"
+
+check-gate-bad: $(SLICE_LAYOUT)/stitch/obe_slice.odb
+	@mkdir -p build/pnr_checks
+	$(PNR_RUN) -log build/pnr_checks/gate.log tests/cases/gate_faults.tcl
+	grep -q "^FAIL unconstrained endpoints" build/pnr_checks/gate.txt
+	grep -q "^FAIL constraint matches nothing" build/pnr_checks/gate.txt
+	grep -q "^FAIL macro .* overlaps" build/pnr_checks/gate.txt
+	grep -q "^FAIL .* supply pins on no supply net" build/pnr_checks/gate.txt
+	@echo "the faulty slice fails the landing gate as it should"
+
+CELL_LEFS = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+picture-slice: $(SLICE_LAYOUT)/stitch/obe_slice.odb
+	@mkdir -p runs/img
+	PICTURE_DEF=$(SLICE_LAYOUT)/stitch/obe_slice.def PICTURE_PNG=runs/img/obe_slice_placed.png \
+		$(PICTURE_RUN) flow/common/picture.tcl
+	python3 flow/common/module_map.py $(SLICE_LAYOUT)/stitch/obe_slice.def runs/img/obe_slice_modules.png \
+		'accumulate=u_level_pipe\.(acc_|written|prefetched)' 'lists=u_level_pipe\.(u_best_levels|u_held_ticks)' \
+		$(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+# top stages
+$(TOP_LAYOUT)/floorplan/inputs.sum: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) flow/aboyne_obe/floorplan.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/floorplan/aboyne_obe.odb: $(TOP_LAYOUT)/floorplan/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/floorplan.tcl
+
+$(TOP_LAYOUT)/pdn/inputs.sum: $(TOP_LAYOUT)/floorplan/aboyne_obe.odb flow/aboyne_obe/pdn.tcl $(TOP_SETTINGS) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/pdn/aboyne_obe.odb: $(TOP_LAYOUT)/pdn/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/pdn.tcl
+
+$(TOP_LAYOUT)/scan_swap/inputs.sum: $(TOP_LAYOUT)/pdn/aboyne_obe.odb flow/aboyne_obe/scan_swap.tcl $(TOP_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/scan_swap/aboyne_obe.odb: $(TOP_LAYOUT)/scan_swap/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_swap.tcl
+
+$(TOP_LAYOUT)/place/inputs.sum: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/place.tcl $(TOP_SETTINGS) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/place/aboyne_obe.odb: $(TOP_LAYOUT)/place/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/place.tcl
+
+$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/stitch/aboyne_obe.odb: $(TOP_LAYOUT)/stitch/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_stitch.tcl
+
+$(TOP_LAYOUT)/timing/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/timing.tcl $(TOP_SETTINGS) $(REPORT_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/timing/summary.txt: $(TOP_LAYOUT)/timing/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/timing.tcl
+
+$(TOP_LAYOUT)/check/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(TOP_SDC) flow/check_floorplan.tcl $(TOP_SETTINGS) $(SCAN_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/check/floorplan.txt: $(TOP_LAYOUT)/check/inputs.sum
+	CHECK_LEVEL=aboyne_obe CHECK_DB=$(TOP_LAYOUT)/stitch/aboyne_obe.odb $(PNR_RUN) -log $(@D)/run.log flow/check_floorplan.tcl > $@
+
+floorplan-top: $(TOP_LAYOUT)/floorplan/aboyne_obe.odb
+pdn-top: $(TOP_LAYOUT)/pdn/aboyne_obe.odb
+scan-top: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb
+place-top: $(TOP_LAYOUT)/place/aboyne_obe.odb
+stitch-top: $(TOP_LAYOUT)/stitch/aboyne_obe.odb
+timing-top: $(TOP_LAYOUT)/timing/summary.txt
+check-floorplan-top: $(TOP_LAYOUT)/check/floorplan.txt
+
+picture-top: $(TOP_LAYOUT)/stitch/aboyne_obe.odb
+	@mkdir -p runs/img
+	PICTURE_DEF=$(TOP_LAYOUT)/stitch/aboyne_obe.def PICTURE_PNG=runs/img/aboyne_obe_placed.png \
+		PICTURE_LEFS=$(SLICE_LAYOUT)/abstract/obe_slice.lef $(PICTURE_RUN) flow/common/picture.tcl
+	python3 flow/common/module_map.py $(TOP_LAYOUT)/stitch/aboyne_obe.def runs/img/aboyne_obe_modules.png \
+		$(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(SLICE_LAYOUT)/abstract/obe_slice.lef
