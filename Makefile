@@ -25,28 +25,46 @@ all: synth
 
 synth: synth-slice synth-top
 
-# RTL testbench, as CI runs it on every landing
+# RTL testbench of both levels, with mutants at the top
 bench:
-	signoff run -j 4 signoff/aboyne_obe.toml --only lock,design,bench --out build/signoff_bench/aboyne_obe
+	signoff run signoff/aboyne_obe.toml --only lock,design,bench --out build/signoff_bench/aboyne_obe
+	signoff run signoff/obe_slice.toml --only lock,design,bench --out build/signoff_bench/obe_slice
 
-# constraints of both levels against the specification's limits, before routing
-SLICE_EARLY ?= $(SLICE_SYNTH)/obe_slice.v
+# constraints of both levels against the specification's limits, before
+# routing: the slice on its placed layout, the top on its netlist
+SLICE_EARLY ?= build/obe_slice/stitch/obe_slice.def
 TOP_EARLY ?= $(TOP_SYNTH)/aboyne_obe.v
 
-early: $(SLICE_EARLY) $(TOP_EARLY)
-	signoff run -j 4 signoff/obe_slice.toml --early $(SLICE_EARLY)
-	signoff run -j 4 signoff/aboyne_obe.toml --early $(TOP_EARLY)
+early: stitch-slice synth-top
+	signoff run signoff/obe_slice.toml --early $(SLICE_EARLY) --out build/signoff_early/obe_slice
+	signoff run signoff/aboyne_obe.toml --early $(TOP_EARLY) --out build/signoff_early/aboyne_obe
 
-# CI: both levels synthesized and proved, the slice placed with its scan
-# chains, both levels' constraints held to the limits before routing, and
-# the slice's placed netlist proved equal to the RTL
-SLICE_PLACED := build/obe_slice/stitch/obe_slice
+# the slice through global placement, its checks, and the placed netlist
+# with scan proved equal to the RTL
+ci-flow: synth-slice layout-ci-slice
+	$(MAKE) --no-print-directory eqcheck-slice SLICE_EQ_NETLIST=build/obe_slice/stitch/obe_slice.v
 
-ci-flow: synth equiv-slice equiv-top layout-ci-slice
-	$(MAKE) early SLICE_EARLY=$(SLICE_PLACED).def
-	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED).v
+check: eqcheck-slice eqcheck-top
 
-check: equiv-slice equiv-top
+# What CI runs on every landing. Each step runs even when an earlier one
+# failed, and the last line counts them.
+CI_STEPS = ci-function-top ci-function-slice ci-flow synth-top early
+
+.PHONY: ci ci-function-top ci-function-slice
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-top:
+	signoff run signoff/aboyne_obe.toml --only lock,design,bench,mutants --out build/ci/aboyne_obe
+
+ci-function-slice:
+	signoff run signoff/obe_slice.toml --only lock,design,bench --out build/ci/obe_slice
 
 # whole sign-off of every level, the slice first
 signoff:
