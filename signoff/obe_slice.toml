@@ -17,6 +17,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.sv"]
 
+# the order table's macro, only in the top's RTL that the bench runs around the slice
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/obe_slice_func.sdc"]
