@@ -48,9 +48,9 @@ First review
        the list still shows 95 as deepest, and two more best-level deletes
        show [98 97 96 94] against the true [98 97 96 95].
      - serious
-     - Lookup treats the two operations ahead as done, a tick under an
-       in-flight prefetch counts as held, the prefetch pointer advances at
-       lookup, and a pushed-out level waits in a victim register.
+     - Lookup treats the two operations ahead as done, and a removal fetches
+       its own replacement in its cycle, so no reserve or victim register is
+       needed (the pipeline model checks this).
      - make model (slice pipeline), bench run sequences
    * - R4
      - Instrument 12 has crossing enabled and ``rst_n`` is held for 32 cycles
@@ -123,7 +123,7 @@ First review
        2,700 um2 before tree, hold and repair cells, where 1,680 macro nets
        arrive.
      - minor
-     - The occupancy map, the count state and the reserve levels go beside
+     - The occupancy map and the count state go beside
        the macro rows, which leaves the band about 55% full.
      - the first placement's density and congestion maps
    * - R12
@@ -156,9 +156,10 @@ Nothing was run for it.
        macro data, the forwarding mux, the count decrement, the zero test and
        the 128-bit search in one cycle.
      - serious
-     - A registered, saturated count state (empty, one, more) beside each
-       occupancy bit and with each in-flight result tells lookup early
-       whether the operation ahead empties its level.
+     - A registered count state saturated at 3 beside each level, with the
+       exact result of the operation two ahead and the step of the one just
+       ahead, tells lookup whether each level is occupied. The suggested
+       three states fail in the pipeline model.
      - bench run sequences, make model (slice pipeline)
    * - 2
      - Orders of 10, 5 and 5 rest on one level. With the ECO, an execute of 25
@@ -173,8 +174,8 @@ Nothing was run for it.
        has no accumulate source for it, since the prefetched value has not
        reached the list.
      - serious
-     - The corrected prefetched level is registered and becomes a fifth
-       accumulate source.
+     - Every operation reads its own level from the macro, with forwarding,
+       so the operation behind a replacement fetch needs no fifth source.
      - bench run sequences, make model (slice pipeline)
    * - 4
      - The base revision reserves area for the ECO's clamp but no time in the

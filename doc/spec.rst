@@ -76,18 +76,19 @@ Each slice owns instruments 8s to 8s+7 and keeps one ladder macro per
 instrument. Word ``tick`` holds the bid level in bits [31:0] and the ask level
 in bits [63:32], and the write mask selects the side. The slice also keeps,
 for every instrument and side, the best ``BOOK_DEPTH`` levels (4) in a sorted
-list of flip-flops with a reserve of ``RESERVE_DEPTH`` levels (3) behind them,
-an occupancy bit for each of its 2,048 levels, and a prefetch pointer. The
+list of flip-flops, and a two-bit count state for each of its 2,048 levels.
+The plan allowed a reserve of levels behind the visible ones; the pipeline
+model and the RTL show that none is needed (``RESERVE_DEPTH`` is 0). The
 slice takes one operation every cycle through these stages:
 
 1. Ingress. A four-entry buffer behind the boundary register takes the
    operations still on the link after ``op_ready`` falls.
 2. Lookup. The tick is compared with the held levels, as they will be once the
-   two operations ahead have updated them. A held level needs no macro read,
-   so its read slot prefetches the next occupied level beyond the deepest held
-   or in-flight one.
-3. Read. The macro reads the operation's own level, or the prefetched one.
-4. Accumulate. The level value is taken from one of five sources and the new
+   two operations ahead have updated them. An operation that empties a held
+   level of a full list uses its read slot to fetch the next occupied level
+   beyond the held ones, which refills the list in the same update.
+3. Read. The macro reads the operation's own level, or that replacement.
+4. Accumulate. The level value is taken from one of three sources and the new
    value is registered. This loop is one cycle by requirement.
 5. Update. The word is written back with the side's mask, and the occupancy
    map, the count state and the sorted list are updated.
@@ -96,30 +97,35 @@ slice takes one operation every cycle through these stages:
    sets its bit in one record.
 8. Trigger port. A FIFO holds the records for the registered boundary port.
 
-The five accumulate sources are the held list, the macro's read data, the
-accumulate register, the write-back register and the register of the corrected
-prefetched level. Because the macro has separate read and write clocks and no
-write-through, a read two operations behind a write of the same word gets the
-old value, and the two in-flight results must be forwarded. The tick matches
-for this are made at lookup. A prefetched level is corrected by the same
-comparison and registered, because the operation right behind the prefetch may
-act on that level before it reaches the list.
+The three accumulate sources are the macro's read data, the accumulate
+register and the write-back register. Every operation reads its own level
+from the macro, held or not, except a removal that fetches a replacement,
+whose result is zero anyway. Because the macro has separate read and write
+clocks and no write-through, a read two operations behind a write of the same
+word gets the old value, and the two in-flight results must be forwarded. The
+tick matches for this are made at lookup, and the same comparison corrects a
+fetched replacement. Since the operation right behind a replacement fetch
+reads that level from the macro itself, it needs no register of the fetched
+value (the second review's case 3).
 
 Lookup must also know, in its own cycle, whether the operation just ahead
 empties its level. The full count is known only after that operation's
 accumulate, and the path from the macro through the forwarding mux, the count
 decrement and the zero test into the 128-bit search and back to the macro
 address is far too long for one cycle. We therefore keep a registered,
-saturated count state (empty, one order, more) beside each occupancy bit and
-with each in-flight result. An operation empties its level exactly when the
-state before it is "one order" and its count change is -1, and both are
-registers when the operation behind it looks up.
+saturated count state (0, 1, 2, 3 or more orders) beside each level, written
+exactly from the real count at update. At lookup the exact result of the
+operation two ahead is taken from the accumulate register and the count step
+of the operation just ahead is added, which leaves at most two unknown steps
+of one order from a saturated state, so whether the level is still occupied
+is always decided. Three states are not enough: the pipeline model finds a
+level left held with no orders after add, add, delete, delete.
 
 A level is occupied while its count is not zero. A removal shifts the list up
-and takes the prefetched level at the bottom. A level pushed out by an insert
-is kept in a victim register, so that a removal in the next cycles can take it
-back. The pipeline model sized the reserve so that the visible levels are
-exact after every operation with no stall. The model document gives the
+and takes the fetched level at the bottom. A level pushed out by an insert
+stays in its ladder, and a later removal simply fetches it again, so no victim
+register is needed. The pipeline model shows that the visible levels are exact
+after every operation with no stall and no reserve. The model document gives the
 sequences checked and the decisions that the models required.
 
 The accumulate loop sets the slice's timing. The estimate below is for the
@@ -130,7 +136,7 @@ Step                                                     ps
 ======================================================== ========
 macro clock to read data (218 typical, 10% derate)       240
 wire and buffer from the macro pin, up to 90 um          70
-five-input forwarding mux                                45
+three-input forwarding mux                               35
 24-bit quantity and 8-bit count add                      150
 zero-level and carry selection                           40
 setup of the result register                             35
@@ -316,7 +322,7 @@ Slice flip-flops                                        Count
 sorted lists, 8 instruments x 2 sides x 7 x 39 bits     4,368
 occupancy map and count state, 2 bits x 2,048 levels    4,096
 trigger FIFO and ingress buffer                         about 900
-pipeline, forwarding, victim and prefetch registers     about 600
+pipeline, forwarding and replacement registers          about 600
 thresholds, conditions, counter and boundary registers  about 500
 total                                                   about 10,500
 ======================================================= =========
@@ -341,7 +347,7 @@ follow the cell area of trial synthesis. Each 100 um2 of cells adds about 2 um
 of width (100 / 0.54 / 95).
 
 The slice is about 1.4 times as wide as tall, which leaves room beside the
-macro rows for the occupancy map, the count state and the reserve levels.
+macro rows for the occupancy map and the count state.
 
 Middle band
 ~~~~~~~~~~~
@@ -361,8 +367,9 @@ total                                                      1,990
 ========================================================== =========
 
 This fills 55% of the band and leaves the rest for the clock tree, hold and
-repair buffers. The occupancy map, the count state (about 1,800 um2 with their
-search logic) and the reserve levels (about 700 um2) go beside the macro rows.
+repair buffers. The occupancy map and the count state (about 1,800 um2 with
+their search logic) go beside the macro rows. The plan also put reserve
+levels (about 700 um2) there, which the design no longer has.
 The first placement's density and congestion maps check this.
 
 Top outline
