@@ -37,9 +37,8 @@ Port                            Rule
 ``feed_tready``, ``trig_valid`` low 5 ps after ``rst_n`` falls, so no transfer completes on
                                 the next edge
 ``trig_valid``                  high only while a record is due
-``feed_tready``                 high whenever a word is offered in the workload and
-                                ``reg_rst_n`` runs, where the bank rule holds and ``trig_ready``
-                                stays high
+``feed_tready``                 high whenever a word is offered in the workload and reset_reg
+                                runs, where the bank rule holds and ``trig_ready`` stays high
 ``reg_ack``                     low 5 ps after ``reg_rst_n`` falls and while it is low, rises only
                                 while ``reg_req`` is high, and stays high until ``reg_req`` falls
 ``reg_rdata``                   steady while ``reg_ack`` is high, and 0 for a write
@@ -97,9 +96,10 @@ Run                                  What it checks                             
                                      failures, and twelve random patterns.
 ``+test=backpressure +seed=3``       3,800 words at full rate while ``trig_ready`` is held low    R1
                                      for up to 200 cycles, pulsed, toggled every cycle or held
-                                     high, first over all slices and then on each slice alone.
-                                     Books are kept small so that about one word in seven raises
-                                     a record.
+                                     high, first over all slices and then on each slice alone,
+                                     with books kept small so that about one word in seven raises
+                                     a record. Then 400 words on each slice in turn that raise a
+                                     record every other word, under the same ``trig_ready``.
 ``+test=forwarding``                 The cases in ``tests/cases/forwarding.txt``, once in each    R2
                                      slice: the review's three adds, one level at distance 1
                                      with every kind, two and three levels at distances 2 and 3,
@@ -109,8 +109,10 @@ Run                                  What it checks                             
 ``+test=sequences``                  The cases in ``tests/cases/sequences.txt``, placed in two    R3, R6,
                                      ways that together use every slice: the review's list        second
                                      sequences, the over-execution and delete, the second         review
-                                     review's cases 1 and 3, and the pipeline model's
-                                     counterexamples. Then a tick sweep of every instrument and
+                                     review's cases 1 and 3, and prefix replays of the pipeline
+                                     model's counterexamples. Then the models' own cases
+                                     (``model_cex_*.txt``), those of the slice pipeline in
+                                     slices 0 and 3. Then a tick sweep of every instrument and
                                      side, which builds one or two orders with random 24-bit
                                      quantities on each tick (all 127 usable ticks for one
                                      instrument of each slice, 20 for the others) and deletes
@@ -120,13 +122,21 @@ Run                                  What it checks                             
                                      instruments, 36 operations a burst at full rate, weighted
                                      towards deletes of the best levels, new best levels and
                                      operations on the levels just below the visible ones.
+                                     Last, for every instrument and side, ten best-level
+                                     deletes that follow one to three cycles behind an
+                                     operation that changes what their prefetch must find: the
+                                     level behind the visible ones emptied, given a second
+                                     order or relieved of one, a new level in the gap behind
+                                     them, or a level of another instrument of the slice at a
+                                     tick in that gap.
 ``+test=limits``                     Quantity wraps modulo 2\ :sup:`24` in both directions, 255   R5
                                      orders on one level, the imbalance at four full levels a
                                      side against ``IMBALANCE_THRESHOLD`` at and around its top,
                                      the spread of 127 against ``SPREAD_THRESHOLD`` 127, an
-                                     execute beyond the level, a count that carries, and records
-                                     of other instruments after the carry. ``OVERFLOW_COUNT`` is
-                                     read after each group.
+                                     execute beyond the level, a count that carries with its
+                                     quantity, a count that carries alone (256 orders of 1) in
+                                     every slice, and records of other instruments after the
+                                     carries. ``OVERFLOW_COUNT`` is read after each group.
 ``+test=errors``                     Every field out of range for every type, adds to live        
                                      references, operations on empty references, ignored types
                                      with high bits set, junk in unused fields, a dropped
@@ -197,15 +207,17 @@ levels are visible. For example, bids on ticks 93 to 100 with quantity equal to
 the tick, after an add at 101 and the deletes of 100, 99 and 101, must reveal
 best bid 98 and imbalance 98 + 97 + 96 + 95 - 1 = 385.
 
-The pipeline model's counterexamples were found by taking one of its three
-fixes out at a time (the exact occupancy of the operation ahead, the prefetch
-as an accumulate source, and forwarding from the write-back register) and
-adding the rule of the ports, under which one order is touched at most once in
-four cycles, since the bank rule holds back a second message on the same
-reference. Without that rule the model finds sequences that can't reach a
-slice. Each counterexample is replayed prefix by prefix from an empty ladder.
-The model keeps two visible levels, so two fixed levels above its ticks fill
-the other two of the design's four.
+The models' own cases are described in the protocol and pipeline models
+document (Testbench cases). The prefix replays in ``sequences.txt`` come from a
+second search of the pipeline model, made by taking one of its three fixes out
+at a time (the exact occupancy of the operation ahead, the prefetch as an
+accumulate source, and forwarding from the write-back register) and adding the
+rule of the ports, under which one order is touched at most once in four
+cycles, since the bank rule holds back a second message on the same reference.
+Without that rule the model finds sequences that can't reach a slice. Each
+counterexample is replayed prefix by prefix from an empty ladder. The model
+keeps two visible levels, so two fixed levels above its ticks fill the other
+two of the design's four.
 
 What is not checked
 -------------------

@@ -154,7 +154,9 @@ package obe_ref;
     function void level_operation(int instrument, int side, int tick, longint quantity_change, int count_change);
       longint quantity_sum = level_quantity[instrument][side][tick] + quantity_change;
       int count_sum = level_count[instrument][side][tick] + count_change;
-      if (quantity_sum < 0 || quantity_sum > QTY_LIMIT || count_sum < 0 || count_sum > 255) overflow_count[instrument / 8]++;
+      if (quantity_sum < 0 || quantity_sum > QTY_LIMIT || count_sum < 0 || count_sum > 255) begin
+        overflow_count[instrument / 8]++;
+      end
       level_count[instrument][side][tick] = count_sum & 255;
       level_quantity[instrument][side][tick] = quantity_sum & QTY_LIMIT;
       if (level_count[instrument][side][tick] == 0) level_quantity[instrument][side][tick] = 0;

@@ -71,7 +71,7 @@ module obe_tb;
   int seed = 1;
   real period_ns = 0.943;
   longint period_ps = 943;
-  longint watchdog_cycles = 60000;
+  longint watchdog_cycles = 100000;
   int errors = 0;
   string current_case = "";
   obe_model model;
@@ -1216,6 +1216,28 @@ module obe_tb;
       finish_run();
     endtask
 
+    // one order on each instrument of a slice, modified in turn above and below
+    // its threshold, so that every other word raises a record
+    task record_storm(int slice, int words);
+      int base = 6000 + 16 * slice;
+      current_case = $sformatf("record storm, slice %0d", slice);
+      ready_mode = READY_HIGH;
+      wait_quiet(8);
+      for (int index = 0; index < 8; index++) begin
+        configure_instrument(8 * slice + index, 2, 0, 150);
+        send(add_word(base + index, 8 * slice + index, BID, 30 + index, 100));
+      end
+      wait_quiet(8);
+      ready_mode = READY_RANDOM;
+      for (int word = 0; word < words; word++) begin
+        send(modify_word(base + word % 8, (word / 8) % 2 == 0 ? 200 + word % 50 : 100 - word % 50));
+      end
+      wait_feed_idle();
+      ready_mode = READY_HIGH;
+      for (int index = 0; index < 8; index++) send(delete_word(base + index));
+      wait_quiet(8);
+    endtask
+
     // long and random trig_ready lows at full rate
     task test_backpressure();
       generator_setup(0, 31);
@@ -1240,6 +1262,8 @@ module obe_tb;
         while (generated < 1000 + 700 * (slice + 1)) @(posedge clk);
       end
       generator_on = 0;
+      wait_feed_idle();
+      for (int slice = 0; slice < SLICES; slice++) record_storm(slice, 400);
       wait_feed_idle();
       $display("backpressure: %0d records", records_seen + expected_count());
       finish_run();
@@ -1328,6 +1352,152 @@ module obe_tb;
       wait_quiet(8);
     endtask
 
+    // live orders of one level in a plan, from the references that the generated runs use
+    function void level_orders(obe_model plan, int instrument, int side, int tick, ref int orders[$]);
+      orders.delete();
+      for (int candidate = 4096; candidate < 8064; candidate++) begin
+        if (plan.live(candidate) && plan.order_instrument[candidate] == instrument &&
+            plan.order_side[candidate] == side && plan.order_tick[candidate] == tick) begin
+          orders.push_back(candidate);
+        end
+      end
+    endfunction
+
+    // occupied ticks of one side, best first
+    function void occupied_ticks(obe_model plan, int instrument, int side, ref int ticks[$]);
+      ticks.delete();
+      for (int rank = 0; rank < 128; rank++) begin
+        if (plan.level_orders(instrument, side, side == BID ? 127 - rank : rank) != 0) begin
+          ticks.push_back(side == BID ? 127 - rank : rank);
+        end
+      end
+    endfunction
+
+    function void plan_word(obe_model plan, logic [255:0] word, ref logic [255:0] burst[$]);
+      logic [63:0] record;
+      void'(plan.apply(word, record));
+      burst.push_back(word);
+    endfunction
+
+    // a best-level delete one to three operations behind one that changes what
+    // its prefetch must find: the level behind the visible ones emptied, a new
+    // level added in the gap behind them, or a level of another instrument of
+    // the slice at a tick in that gap
+    task prefetch_stress(int primary, int side, int rounds);
+      obe_model plan;
+      logic [255:0] burst[$];
+      int other = primary / 8 * 8 + (primary + 1 + random_below(6)) % 8;
+      int filler = primary / 8 * 8 + (primary + 7) % 8;
+      int ticks[$];
+      int other_ticks[$];
+      int orders[$];
+      int gap[$];
+      int best_slot;
+      int slot;
+      int tick;
+      int used_banks[$];
+      int reveal_side = side == BID ? ASK : BID;
+      current_case = $sformatf("prefetch stress, instruments %0d and %0d, %s", primary, other,
+                               side == BID ? "bids" : "asks");
+      for (int round = 0; round < rounds; round++) begin
+        wait_feed_idle();
+        plan = model.copy();
+        burst.delete();
+        occupied_ticks(plan, primary, side, ticks);
+        level_orders(plan, primary, side, ticks.size() > 0 ? ticks[0] : 0, orders);
+
+        // refill with single orders, spaced so that gaps open behind the visible levels
+        if (ticks.size() < 7 || orders.size() != 1) begin
+          if (orders.size() > 1) plan_word(plan, delete_word(orders[0]), burst);
+          repeat (8) begin
+            tick = random_between(10, 115);
+            if (plan.level_orders(primary, side, tick) == 0) begin
+              plan_word(plan, add_word(plan_free_reference(plan, random_below(4)), primary, side, tick,
+                                       random_between(1, 16777215) / 4), burst);
+            end
+          end
+          repeat (3) begin
+            plan_word(plan, add_word(plan_free_reference(plan, random_below(4)), other, side, random_between(10, 115),
+                                     random_between(1, 4000000)), burst);
+          end
+          foreach (burst[index]) send(burst[index]);
+          continue;
+        end
+
+        // the pattern: A, up to two fillers, then B and sometimes C, on distinct banks
+        best_slot = orders[0];
+        used_banks.delete();
+        gap.delete();
+        for (tick = 0; tick < 128; tick++) begin
+          if (side == BID ? tick > ticks[4] && tick < ticks[3] : tick < ticks[4] && tick > ticks[3]) begin
+            gap.push_back(tick);
+          end
+        end
+
+        // sometimes a second order on a visible level, so that the count state holds more than one
+        if (chance(30)) begin
+          plan_word(plan, add_word(plan_free_reference(plan, (best_slot + 2) % 4), primary, side, ticks[2], 3), burst);
+          used_banks.push_back((best_slot + 2) % 4);
+        end
+        case (random_below(5))
+          0: begin
+            level_orders(plan, primary, side, ticks[4], orders);
+            slot = orders[0];
+            if (slot % 4 == best_slot % 4) continue;
+            plan_word(plan, delete_word(slot), burst);
+          end
+          4: begin
+            // a second order on the level behind, or one of its two taken away
+            level_orders(plan, primary, side, ticks[4], orders);
+            if (orders.size() == 1) begin
+              slot = plan_free_reference(plan, (best_slot + 1 + random_below(3)) % 4);
+              plan_word(plan, add_word(slot, primary, side, ticks[4], random_between(1, 4000000)), burst);
+            end else begin
+              slot = orders[random_below(orders.size())];
+              if (slot % 4 == best_slot % 4) continue;
+              plan_word(plan, delete_word(slot), burst);
+            end
+          end
+          1: begin
+            tick = gap.size() > 0 ? gap[random_below(gap.size())] : ticks[4];
+            slot = plan_free_reference(plan, (best_slot + 1 + random_below(3)) % 4);
+            plan_word(plan, add_word(slot, primary, side, tick, random_between(1, 4000000)), burst);
+          end
+          default: begin
+            tick = gap.size() > 0 ? gap[random_below(gap.size())] : ticks[4];
+            occupied_ticks(plan, other, side, other_ticks);
+            slot = plan_free_reference(plan, (best_slot + 1 + random_below(3)) % 4);
+            if (chance(50) && other_ticks.size() > 0) begin
+              level_orders(plan, other, side, other_ticks[random_below(other_ticks.size())], orders);
+              if (orders.size() > 0 && orders[0] % 4 != best_slot % 4) slot = orders[0];
+            end
+            if (plan.live(slot)) plan_word(plan, modify_word(slot, random_between(1, 4000000)), burst);
+            else plan_word(plan, add_word(slot, other, side, tick, random_between(1, 4000000)), burst);
+          end
+        endcase
+        used_banks.push_back(slot % 4);
+        repeat (random_below(3)) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            if (bank != best_slot % 4 && !(bank inside {used_banks})) begin
+              plan_word(plan, add_word(plan_free_reference(plan, bank), filler, side, random_between(0, 127), 5),
+                        burst);
+              used_banks.push_back(bank);
+              break;
+            end
+          end
+        end
+        plan_word(plan, delete_word(best_slot), burst);
+        level_orders(plan, primary, side, ticks[1], orders);
+        if (chance(50) && orders.size() == 1 && orders[0] % 4 != best_slot % 4 &&
+            !(orders[0] % 4 inside {used_banks[used_banks.size() - 1]})) begin
+          plan_word(plan, delete_word(orders[0]), burst);
+        end
+        foreach (burst[index]) send(burst[index]);
+        send_reveal(primary, reveal_side);
+        send_reveal(other, reveal_side);
+      end
+    endtask
+
     // every tick of one side from the best down, one or two orders a level with
     // random quantities, then deleted order by order at full rate, so that each
     // level is fetched from the macro as the one above it goes
@@ -1365,10 +1535,19 @@ module obe_tb;
     endtask
 
     task test_sequences();
+      int sides[2] = '{BID, ASK};
+      string model_cases[4] = '{"tests/cases/model_cex_count_state.txt", "tests/cases/model_cex_prefetch_source.txt",
+                                "tests/cases/model_cex_stale_occupancy.txt",
+                                "tests/cases/model_cex_writeback_forward.txt"};
       start_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
       wait_init();
       run_case_file("tests/cases/sequences.txt", 0);
       run_case_file("tests/cases/sequences.txt", 16);
+      run_case_file("tests/cases/model_cex_order_table.txt", 0);
+      foreach (model_cases[index]) begin
+        run_case_file(model_cases[index], 0);
+        run_case_file(model_cases[index], 24);
+      end
       for (int instrument = 0; instrument < INSTRUMENTS; instrument++) begin
         if (instrument % 8 == 3) begin
           tick_sweep(instrument, BID, 126, 127);
@@ -1382,11 +1561,20 @@ module obe_tb;
       deep_book_stress(26, ASK, 6);
       deep_book_stress(0, ASK, 6);
       deep_book_stress(18, BID, 6);
+      // the filler orders stay on the stressed side, so each side is cleared before the other
+      for (int instrument = 0; instrument < INSTRUMENTS; instrument++) configure_instrument(instrument, 3, 0, 67108863);
+      foreach (sides[index]) begin
+        for (int instrument = 0; instrument < INSTRUMENTS; instrument++) prefetch_stress(instrument, sides[index], 10);
+        wait_quiet(8);
+        for (int instrument = 0; instrument < INSTRUMENTS; instrument++) clear_instrument(instrument);
+        wait_quiet(8);
+      end
       finish_run();
     endtask
 
     // level field limits and OVERFLOW_COUNT
     task test_limits();
+      int count_only[4] = '{4, 15, 20, 28};
       start_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
       fork
         begin
@@ -1487,6 +1675,20 @@ module obe_tb;
       send(delete_word(6203));
       send(delete_word(6204));
       send_reveal(8, ASK);
+      wait_quiet(COUNTER_LAG);
+      check_counters();
+
+      // a count that carries alone, without the quantity, in every slice
+      current_case = "order count carries alone";
+      foreach (count_only[slice]) begin
+        for (int order = 0; order < 256; order++) begin
+          send(add_word(7008 + 256 * slice + order, count_only[slice], BID, 40, 1));
+        end
+        wait_quiet(COUNTER_LAG);
+        check_counters();
+      end
+      send(add_word(6205, 14, ASK, 33, 90));
+      send(delete_word(6205));
       finish_run();
     endtask
 
@@ -1722,7 +1924,7 @@ module obe_tb;
           write_register(target, 32'h00CD_0000 + 32'(step));
         end
         reg_read(target);
-        if (step % 3 == 0) reg_read(12'h001 + 12'(step % 3));
+        if (step % 3 == 0) reg_read(12'h001 + 12'(step / 3 % 3));
       end
       reg_read(12'h000);
       generator_on = 0;
