@@ -1,9 +1,13 @@
-# Layout of both levels up to global placement with scan stitched
+# Layout of both levels from the netlist to the GDS
 
 PNR ?= laypnr
 PNR_THREADS ?= 4
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
-PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+LAYOUT_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+PNR_ROUTE_THREADS ?= 8
+PNR_ROUTE_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_ROUTE_THREADS)
+GDS_RUN = $(PYTHON_EXE) flow/common/merge_gds.py
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 SLICE_LAYOUT = build/obe_slice
@@ -15,9 +19,13 @@ TOP_SDC = constraints/aboyne_obe_func.sdc
 PLATFORM_TCL = flow/common/platform.tcl
 SCAN_TCL = flow/common/scan.tcl
 REPORT_TCL = flow/common/report.tcl flow/common/gate.tcl
+REPAIR_TCL = flow/common/corners.tcl flow/common/sdc_copy.tcl flow/common/clock.tcl flow/common/report.tcl
+SLICE_FINISH_SETTINGS = flow/obe_slice/settings.tcl flow/obe_slice/finish_settings.tcl
+HOOKS_TCL = flow/common/hooks.tcl $(LAYOUT_HOOKS)
 SLICE_SETTINGS = flow/obe_slice/settings.tcl $(PLATFORM_TCL)
 TOP_SETTINGS = flow/aboyne_obe/settings.tcl $(PLATFORM_TCL)
 SLICE_VIEWS = $(SLICE_LAYOUT)/abstract/obe_slice.lef $(foreach corner,SS TT FF,$(SLICE_LAYOUT)/abstract/obe_slice_$(corner).lib)
+SLICE_ROUTED_VIEWS = $(SLICE_LAYOUT)/views/obe_slice.lef $(foreach corner,SS TT FF,$(SLICE_LAYOUT)/views/obe_slice_$(corner).lib)
 
 # A stage runs again only when the content of an input or the tool's version
 # changes. Its inputs.sum is rewritten only then, so a new date alone redoes nothing.
@@ -26,8 +34,10 @@ STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(PNR_VERSION
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE floorplan-slice pdn-slice scan-slice place-slice stitch-slice timing-slice \
+	cts-slice groute-slice route-slice final-slice gds-slice views-slice picture-routed-slice \
 	abstract-slice check-floorplan-slice check-floorplan-bad check-gate-bad layout-ci-slice picture-slice \
-	floorplan-top pdn-top scan-top place-top stitch-top timing-top check-floorplan-top picture-top
+	floorplan-top pdn-top scan-top place-top stitch-top timing-top check-floorplan-top picture-top \
+	cts-top groute-top route-top final-top gds-top picture-routed-top
 FORCE:
 
 # slice stages
@@ -60,6 +70,49 @@ $(SLICE_LAYOUT)/timing/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_
 	$(STAMP)
 $(SLICE_LAYOUT)/timing/summary.txt: $(SLICE_LAYOUT)/timing/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/timing.tcl
+
+$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/cts/obe_slice.odb: $(SLICE_LAYOUT)/cts/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/cts.tcl
+
+$(SLICE_LAYOUT)/groute/inputs.sum: $(SLICE_LAYOUT)/cts/obe_slice.odb $(SLICE_SDC) flow/obe_slice/groute.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/groute/obe_slice.odb: $(SLICE_LAYOUT)/groute/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/groute.tcl
+
+$(SLICE_LAYOUT)/route/inputs.sum: $(SLICE_LAYOUT)/groute/obe_slice.odb flow/obe_slice/route.tcl $(SLICE_FINISH_SETTINGS) flow/common/corners.tcl $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/route/obe_slice.odb: $(SLICE_LAYOUT)/route/inputs.sum
+	$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/obe_slice/route.tcl
+
+$(SLICE_LAYOUT)/final/inputs.sum: $(SLICE_LAYOUT)/route/obe_slice.odb $(SLICE_SDC) flow/obe_slice/final.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/final/obe_slice.def: $(SLICE_LAYOUT)/final/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/final.tcl
+
+$(SLICE_LAYOUT)/gds/inputs.sum: $(SLICE_LAYOUT)/final/obe_slice.def flow/common/merge_gds.py FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/final/obe_slice.gds: $(SLICE_LAYOUT)/gds/inputs.sum
+	$(GDS_RUN) --def $(SLICE_LAYOUT)/final/obe_slice.def --empty 'fakeregfile_.*' --out $@ \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef > $(<D)/run.log
+
+$(SLICE_LAYOUT)/views/inputs.sum: $(SLICE_LAYOUT)/final/obe_slice.def $(SLICE_SDC) flow/obe_slice/views.tcl $(SLICE_SETTINGS) flow/common/sdc_copy.tcl $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/views/obe_slice_%.lib: $(SLICE_LAYOUT)/views/inputs.sum
+	VIEW_CORNER=$* $(PNR_RUN) -log $(@D)/run_$*.log flow/obe_slice/views.tcl
+$(SLICE_LAYOUT)/views/obe_slice.lef: $(SLICE_LAYOUT)/views/obe_slice_SS.lib
+
+cts-slice: $(SLICE_LAYOUT)/cts/obe_slice.odb
+groute-slice: $(SLICE_LAYOUT)/groute/obe_slice.odb
+route-slice: $(SLICE_LAYOUT)/route/obe_slice.odb
+final-slice: $(SLICE_LAYOUT)/final/obe_slice.def
+gds-slice: $(SLICE_LAYOUT)/final/obe_slice.gds
+views-slice: $(SLICE_ROUTED_VIEWS)
+
+picture-routed-slice: $(SLICE_LAYOUT)/final/obe_slice.def
+	@mkdir -p runs/img
+	PICTURE_DEF=$< PICTURE_PNG=runs/img/obe_slice_routed.png $(PICTURE_RUN) flow/common/picture.tcl
 
 $(SLICE_LAYOUT)/abstract/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/abstract.tcl $(SLICE_SETTINGS) FORCE
 	$(STAMP)
@@ -150,6 +203,46 @@ $(TOP_LAYOUT)/check/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(TOP_SDC) f
 	$(STAMP)
 $(TOP_LAYOUT)/check/floorplan.txt: $(TOP_LAYOUT)/check/inputs.sum
 	CHECK_LEVEL=aboyne_obe CHECK_DB=$(TOP_LAYOUT)/stitch/aboyne_obe.odb $(PNR_RUN) -log $(@D)/run.log flow/check_floorplan.tcl > $@
+
+TOP_FINISH_SETTINGS = flow/aboyne_obe/settings.tcl flow/aboyne_obe/finish_settings.tcl
+
+$(TOP_LAYOUT)/cts/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(SLICE_ROUTED_VIEWS) $(TOP_SDC) flow/aboyne_obe/cts.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/cts/aboyne_obe.odb: $(TOP_LAYOUT)/cts/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/cts.tcl
+
+$(TOP_LAYOUT)/groute/inputs.sum: $(TOP_LAYOUT)/cts/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/groute.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/groute/aboyne_obe.odb: $(TOP_LAYOUT)/groute/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/groute.tcl
+
+$(TOP_LAYOUT)/route/inputs.sum: $(TOP_LAYOUT)/groute/aboyne_obe.odb flow/aboyne_obe/route.tcl $(TOP_FINISH_SETTINGS) flow/common/corners.tcl $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/route/aboyne_obe.odb: $(TOP_LAYOUT)/route/inputs.sum
+	$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/aboyne_obe/route.tcl
+
+$(TOP_LAYOUT)/final/inputs.sum: $(TOP_LAYOUT)/route/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/final.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/final/aboyne_obe.def: $(TOP_LAYOUT)/final/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/final.tcl
+
+$(TOP_LAYOUT)/gds/inputs.sum: $(TOP_LAYOUT)/final/aboyne_obe.def $(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_ROUTED_VIEWS) flow/common/merge_gds.py FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/final/aboyne_obe.gds: $(TOP_LAYOUT)/gds/inputs.sum
+	$(GDS_RUN) --def $(TOP_LAYOUT)/final/aboyne_obe.def --empty 'fakeram7_.*' --out $@ \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef --lef $(SLICE_LAYOUT)/views/obe_slice.lef \
+		--gds $(SLICE_LAYOUT)/final/obe_slice.gds > $(<D)/run.log
+
+cts-top: $(TOP_LAYOUT)/cts/aboyne_obe.odb
+groute-top: $(TOP_LAYOUT)/groute/aboyne_obe.odb
+route-top: $(TOP_LAYOUT)/route/aboyne_obe.odb
+final-top: $(TOP_LAYOUT)/final/aboyne_obe.def
+gds-top: $(TOP_LAYOUT)/final/aboyne_obe.gds
+
+picture-routed-top: $(TOP_LAYOUT)/final/aboyne_obe.def
+	@mkdir -p runs/img
+	PICTURE_DEF=$< PICTURE_PNG=runs/img/aboyne_obe_routed.png PICTURE_LEFS=$(SLICE_LAYOUT)/views/obe_slice.lef \
+		$(PICTURE_RUN) flow/common/picture.tcl
 
 floorplan-top: $(TOP_LAYOUT)/floorplan/aboyne_obe.odb
 pdn-top: $(TOP_LAYOUT)/pdn/aboyne_obe.odb
