@@ -51,9 +51,14 @@ accumulate loop then meets the read data of all eight macros in the band.
 ======== ======== ============= ================================ ========
 Row      Orient   Instruments   x (um)                           y (um)
 ======== ======== ============= ================================ ========
-north    R0       4, 5, 6, 7    39.04, 60.64, 82.24, 103.84      62.79
+north    R0       4, 5, 6, 7    39.04, 60.64, 82.24, 103.84      62.784
 south    MX       0, 1, 2, 3    39.04, 60.64, 82.24, 103.84      1.08
 ======== ======== ============= ================================ ========
+
+The router reaches a macro pin only on a track of its layer. Flush with the
+core's top edge, the north row's M4 pins would lie 6 nm off the M4 tracks
+(48 nm pitch), so the floorplan moves that row down by 6 nm. The south row's
+pins are on the tracks as placed.
 
 The column pitch is 21.6 um, four pitches of the M5 straps, so every macro sees
 the same straps. Each channel in front of a pin edge is 13.24 um wide, above
@@ -148,14 +153,14 @@ Macros and slices
 ============================ ======== ============== ================
 Instance                     Orient   x (um)         y (um)
 ============================ ======== ============== ================
-table bank 0                 MY       21.08          35.31
-table bank 1                 R0       55.41          35.31
-table bank 2                 MY       79.74          35.31
-table bank 3                 R0       114.07         35.31
-``u_slice0``                 MX       154.40         16.08
-``u_slice1``                 R0       154.40         123.55
-``u_slice2``                 MX       305.12         16.08
-``u_slice3``                 R0       305.12         123.55
+table bank 0                 MY       21.08          35.28
+table bank 1                 R0       55.41          35.28
+table bank 2                 MY       79.74          35.28
+table bank 3                 R0       114.07         35.28
+``u_slice0``                 MX       154.37         16.07
+``u_slice1``                 R0       154.37         123.50
+``u_slice2``                 MX       305.09         16.07
+``u_slice3``                 R0       305.09         123.50
 ============================ ======== ============== ================
 
 Each pair of table banks faces its pins into a 14 um channel, where the two
@@ -164,6 +169,10 @@ height of the slice array, so the south strip stays free of macros. The slices
 stand as a two by two array with 10 um channels. The south row is mirrored, so
 the clock and scan pins of all four slices face the channel between the rows,
 where the clock trunk branches.
+
+The positions above come from the sizes, and each macro is then moved down
+and west by less than one track pitch, so that its M4 pins lie on M4 tracks
+and its M5 pins on M5 tracks. The router reaches a macro pin only on a track.
 
 .. image:: ../runs/img/aboyne_obe_modules.png
    :width: 90%

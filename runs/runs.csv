@@ -10,3 +10,15 @@ top-place-4,aboyne_obe,global placement with scan,47.2,0.0,-7.3,not run,not run,
 top-place-5,aboyne_obe,global placement with scan,82.3,0.0,-8.3,7,not run,100896,70.2,12017,runs/top_place_3.rst
 slice-place-5,obe_slice,global placement with scan,38.9,0.0,21.0,36,not run,13207,55.9,26242,runs/slice_place_3.rst
 top-place-6,aboyne_obe,global placement with scan,53.8,0.0,-8.0,19,not run,101181,70.3,12016,runs/top_place_3.rst
+slice-cts-1,obe_slice,clock tree and hold repair,3.9,0.0,3.7,not run,not run,13207,61.3,33195,runs/slice_cts_1.rst
+slice-cts-2,obe_slice,clock tree and hold repair,6.9,0.0,6.0,not run,not run,13207,60.2,32176,runs/slice_cts_1.rst
+slice-route-1,obe_slice,global route,12.9,0.0,7.1,256,no pin access,13207,60.7,32917,runs/slice_route_1.rst
+slice-route-2,obe_slice,detailed route,12.7,0.0,6.7,735,183,13207,60.8,33108,runs/slice_route_1.rst
+slice-route-3,obe_slice,detailed route,10.2,0.0,6.9,749,0,13207,60.8,33028,runs/slice_route_1.rst
+slice-route-4,obe_slice,detailed route,11.8,0.0,6.0,691,0,13207,60.9,33250,runs/slice_route_1.rst
+slice-signoff-1,obe_slice,whole sign-off,23.97,not given,-14.97,not run,183,13207,60.8,33108,runs/slice_signoff_1.rst
+slice-signoff-2,obe_slice,whole sign-off,22.73,not given,5.08,not run,0,13207,60.9,33250,runs/slice_signoff_1.rst
+top-route-1,aboyne_obe,detailed route,78.6,0.0,6.3,0,no pin access,101181,71.0,20852,runs/top_route_1.rst
+top-route-2,aboyne_obe,detailed route,26.7,0.0,6.1,0,0,101181,70.9,19927,runs/top_route_1.rst
+top-signoff-1,aboyne_obe,whole sign-off,50.87,not given,-43.10,not run,0,101181,70.9,19927,runs/top_signoff_1.rst
+top-route-3,aboyne_obe,detailed route,55.8,0.0,6.5,0,0,101181,70.9,19933,runs/top_route_1.rst

@@ -11,6 +11,12 @@ synth = "build/aboyne_obe/synth/aboyne_obe.v"
 def = "build/aboyne_obe/$stage/aboyne_obe.def"
 gds = "build/aboyne_obe/final/aboyne_obe.gds"
 
+# Bumps in a checkerboard of VDD and VSS, each fed at the M9 strap of its
+# net beside it, as the top's grid step writes them
+[power]
+sources.VDD = [["M9", 8.500, 10.000], ["M9", 8.500, 50.000], ["M9", 8.500, 90.000], ["M9", 8.500, 130.000], ["M9", 8.500, 170.000], ["M9", 8.500, 210.000], ["M9", 28.500, 30.000], ["M9", 28.500, 70.000], ["M9", 28.500, 110.000], ["M9", 28.500, 150.000], ["M9", 28.500, 190.000], ["M9", 48.500, 10.000], ["M9", 48.500, 50.000], ["M9", 48.500, 90.000], ["M9", 48.500, 130.000], ["M9", 48.500, 170.000], ["M9", 48.500, 210.000], ["M9", 68.500, 30.000], ["M9", 68.500, 70.000], ["M9", 68.500, 110.000], ["M9", 68.500, 150.000], ["M9", 68.500, 190.000], ["M9", 88.500, 10.000], ["M9", 88.500, 50.000], ["M9", 88.500, 90.000], ["M9", 88.500, 130.000], ["M9", 88.500, 170.000], ["M9", 88.500, 210.000], ["M9", 108.500, 30.000], ["M9", 108.500, 70.000], ["M9", 108.500, 110.000], ["M9", 108.500, 150.000], ["M9", 108.500, 190.000], ["M9", 128.500, 10.000], ["M9", 128.500, 50.000], ["M9", 128.500, 90.000], ["M9", 128.500, 130.000], ["M9", 128.500, 170.000], ["M9", 128.500, 210.000], ["M9", 148.500, 30.000], ["M9", 148.500, 70.000], ["M9", 148.500, 110.000], ["M9", 148.500, 150.000], ["M9", 148.500, 190.000], ["M9", 168.500, 10.000], ["M9", 168.500, 50.000], ["M9", 168.500, 90.000], ["M9", 168.500, 130.000], ["M9", 168.500, 170.000], ["M9", 168.500, 210.000], ["M9", 188.500, 30.000], ["M9", 188.500, 70.000], ["M9", 188.500, 110.000], ["M9", 188.500, 150.000], ["M9", 188.500, 190.000], ["M9", 208.500, 10.000], ["M9", 208.500, 50.000], ["M9", 208.500, 90.000], ["M9", 208.500, 130.000], ["M9", 208.500, 170.000], ["M9", 208.500, 210.000], ["M9", 228.500, 30.000], ["M9", 228.500, 70.000], ["M9", 228.500, 110.000], ["M9", 228.500, 150.000], ["M9", 228.500, 190.000], ["M9", 248.500, 10.000], ["M9", 248.500, 50.000], ["M9", 248.500, 90.000], ["M9", 248.500, 130.000], ["M9", 248.500, 170.000], ["M9", 248.500, 210.000], ["M9", 268.500, 30.000], ["M9", 268.500, 70.000], ["M9", 268.500, 110.000], ["M9", 268.500, 150.000], ["M9", 268.500, 190.000], ["M9", 288.500, 10.000], ["M9", 288.500, 50.000], ["M9", 288.500, 90.000], ["M9", 288.500, 130.000], ["M9", 288.500, 170.000], ["M9", 288.500, 210.000], ["M9", 308.500, 30.000], ["M9", 308.500, 70.000], ["M9", 308.500, 110.000], ["M9", 308.500, 150.000], ["M9", 308.500, 190.000], ["M9", 328.500, 10.000], ["M9", 328.500, 50.000], ["M9", 328.500, 90.000], ["M9", 328.500, 130.000], ["M9", 328.500, 170.000], ["M9", 328.500, 210.000], ["M9", 348.500, 30.000], ["M9", 348.500, 70.000], ["M9", 348.500, 110.000], ["M9", 348.500, 150.000], ["M9", 348.500, 190.000], ["M9", 368.500, 10.000], ["M9", 368.500, 50.000], ["M9", 368.500, 90.000], ["M9", 368.500, 130.000], ["M9", 368.500, 170.000], ["M9", 368.500, 210.000], ["M9", 388.500, 30.000], ["M9", 388.500, 70.000], ["M9", 388.500, 110.000], ["M9", 388.500, 150.000], ["M9", 388.500, 190.000], ["M9", 408.500, 10.000], ["M9", 408.500, 50.000], ["M9", 408.500, 90.000], ["M9", 408.500, 130.000], ["M9", 408.500, 170.000], ["M9", 408.500, 210.000], ["M9", 428.500, 30.000], ["M9", 428.500, 70.000], ["M9", 428.500, 110.000], ["M9", 428.500, 150.000], ["M9", 428.500, 190.000], ["M9", 448.500, 10.000], ["M9", 448.500, 50.000], ["M9", 448.500, 90.000], ["M9", 448.500, 130.000], ["M9", 448.500, 170.000], ["M9", 448.500, 210.000]]
+sources.VSS = [["M9", 11.500, 30.000], ["M9", 11.500, 70.000], ["M9", 11.500, 110.000], ["M9", 11.500, 150.000], ["M9", 11.500, 190.000], ["M9", 31.500, 10.000], ["M9", 31.500, 50.000], ["M9", 31.500, 90.000], ["M9", 31.500, 130.000], ["M9", 31.500, 170.000], ["M9", 31.500, 210.000], ["M9", 51.500, 30.000], ["M9", 51.500, 70.000], ["M9", 51.500, 110.000], ["M9", 51.500, 150.000], ["M9", 51.500, 190.000], ["M9", 71.500, 10.000], ["M9", 71.500, 50.000], ["M9", 71.500, 90.000], ["M9", 71.500, 130.000], ["M9", 71.500, 170.000], ["M9", 71.500, 210.000], ["M9", 91.500, 30.000], ["M9", 91.500, 70.000], ["M9", 91.500, 110.000], ["M9", 91.500, 150.000], ["M9", 91.500, 190.000], ["M9", 111.500, 10.000], ["M9", 111.500, 50.000], ["M9", 111.500, 90.000], ["M9", 111.500, 130.000], ["M9", 111.500, 170.000], ["M9", 111.500, 210.000], ["M9", 131.500, 30.000], ["M9", 131.500, 70.000], ["M9", 131.500, 110.000], ["M9", 131.500, 150.000], ["M9", 131.500, 190.000], ["M9", 151.500, 10.000], ["M9", 151.500, 50.000], ["M9", 151.500, 90.000], ["M9", 151.500, 130.000], ["M9", 151.500, 170.000], ["M9", 151.500, 210.000], ["M9", 171.500, 30.000], ["M9", 171.500, 70.000], ["M9", 171.500, 110.000], ["M9", 171.500, 150.000], ["M9", 171.500, 190.000], ["M9", 191.500, 10.000], ["M9", 191.500, 50.000], ["M9", 191.500, 90.000], ["M9", 191.500, 130.000], ["M9", 191.500, 170.000], ["M9", 191.500, 210.000], ["M9", 211.500, 30.000], ["M9", 211.500, 70.000], ["M9", 211.500, 110.000], ["M9", 211.500, 150.000], ["M9", 211.500, 190.000], ["M9", 231.500, 10.000], ["M9", 231.500, 50.000], ["M9", 231.500, 90.000], ["M9", 231.500, 130.000], ["M9", 231.500, 170.000], ["M9", 231.500, 210.000], ["M9", 251.500, 30.000], ["M9", 251.500, 70.000], ["M9", 251.500, 110.000], ["M9", 251.500, 150.000], ["M9", 251.500, 190.000], ["M9", 271.500, 10.000], ["M9", 271.500, 50.000], ["M9", 271.500, 90.000], ["M9", 271.500, 130.000], ["M9", 271.500, 170.000], ["M9", 271.500, 210.000], ["M9", 291.500, 30.000], ["M9", 291.500, 70.000], ["M9", 291.500, 110.000], ["M9", 291.500, 150.000], ["M9", 291.500, 190.000], ["M9", 311.500, 10.000], ["M9", 311.500, 50.000], ["M9", 311.500, 90.000], ["M9", 311.500, 130.000], ["M9", 311.500, 170.000], ["M9", 311.500, 210.000], ["M9", 331.500, 30.000], ["M9", 331.500, 70.000], ["M9", 331.500, 110.000], ["M9", 331.500, 150.000], ["M9", 331.500, 190.000], ["M9", 351.500, 10.000], ["M9", 351.500, 50.000], ["M9", 351.500, 90.000], ["M9", 351.500, 130.000], ["M9", 351.500, 170.000], ["M9", 351.500, 210.000], ["M9", 371.500, 30.000], ["M9", 371.500, 70.000], ["M9", 371.500, 110.000], ["M9", 371.500, 150.000], ["M9", 371.500, 190.000], ["M9", 391.500, 10.000], ["M9", 391.500, 50.000], ["M9", 391.500, 90.000], ["M9", 391.500, 130.000], ["M9", 391.500, 170.000], ["M9", 391.500, 210.000], ["M9", 411.500, 30.000], ["M9", 411.500, 70.000], ["M9", 411.500, 110.000], ["M9", 411.500, 150.000], ["M9", 411.500, 190.000], ["M9", 431.500, 10.000], ["M9", 431.500, 50.000], ["M9", 431.500, 90.000], ["M9", 431.500, 130.000], ["M9", 431.500, 170.000], ["M9", 431.500, 210.000], ["M9", 451.500, 30.000], ["M9", 451.500, 70.000], ["M9", 451.500, 110.000], ["M9", 451.500, 150.000], ["M9", 451.500, 190.000]]
+
 [[macro]]
 name = "fakeram7_2048x39"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
@@ -25,9 +31,10 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "obe_slice"
-lef = "build/obe_slice/abstract/obe_slice.lef"
+lef = "build/obe_slice/views/obe_slice.lef"
 gds = "build/obe_slice/final/obe_slice.gds"
-lib = { slow = "build/obe_slice/abstract/obe_slice_SS.lib", typical = "build/obe_slice/abstract/obe_slice_TT.lib", fast = "build/obe_slice/abstract/obe_slice_FF.lib" }
+report = "build/signoff_full/obe_slice/report.json"
+lib = { slow = "build/obe_slice/views/obe_slice_SS.lib", typical = "build/obe_slice/views/obe_slice_TT.lib", fast = "build/obe_slice/views/obe_slice_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -69,7 +76,7 @@ reason = "the core's busy and done levels, two flops of obe_sync each into reg_c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regif.hold_we*", "u_regif.hold_address*", "u_regif.hold_wdata*"]
+from = ["u_regif.held_we*", "u_regif.held_address*", "u_regif.held_wdata*"]
 reason = "held by the front from before its request rises until the core is done, and taken in clk on the synchronized request"
 
 [[crossing]]

@@ -85,6 +85,51 @@ foreach name [instances_of $slice_master] index {0 1 2 3} {
   }
 }
 
+# The router reaches macro pins only on the tracks of their layer, so each
+# macro moves by less than a track pitch, down or west, until its pins on
+# horizontal layers lie on horizontal tracks and those on vertical layers on
+# vertical tracks.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set shift [dict create HORIZONTAL 0 VERTICAL 0]
+  set seen {}
+  foreach iterm [$inst getITerms] {
+    set mpins [[$iterm getMTerm] getMPins]
+    if {[$iterm getSigType] ne "SIGNAL" || [llength $mpins] == 0} {
+      continue
+    }
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    set direction [$layer getDirection]
+    if {$direction in $seen} {
+      continue
+    }
+    lappend seen $direction
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {$direction eq "HORIZONTAL"} {
+      lassign [$grid getGridPatternY 0] origin count step
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    dict set shift $direction [expr {-(($centre - $origin) % $step)}]
+  }
+  set dx [dict get $shift VERTICAL]
+  set dy [dict get $shift HORIZONTAL]
+  if {$dx != 0 || $dy != 0} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+    puts "floorplan: [$inst getName] moved [expr {double($dx) / $dbu}] um, [expr {double($dy) / $dbu}] um onto the tracks"
+  }
+}
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -85,6 +85,29 @@ foreach name $macros index [lsearch -all $macros *] {
   }
 }
 
+# The router reaches macro pins only on the tracks of their layer. At the
+# fixed core height the north row's pins fall 6 nm off the M4 tracks, so a
+# macro whose pins are off moves onto the nearest track that keeps it inside.
+set pin_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer_hor]]
+lassign [$pin_grid getGridPatternY 0] track_origin track_count track_step
+set core_box [$block getCoreArea]
+foreach name $macros {
+  set inst [$block findInst $name]
+  set pin [lindex [lmap iterm [$inst getITerms] {expr {[$iterm getSigType] eq "SIGNAL" ? $iterm : [continue]}}] 0]
+  set box [$pin getBBox]
+  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+  if {$offset == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set shift [expr {[[$inst getBBox] yMin] - $offset >= [$core_box yMin] ? -$offset : $track_step - $offset}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  $inst setPlacementStatus $status
+  puts "floorplan: $name moved [expr {double($shift) / $dbu}] um onto the $pin_layer_hor tracks"
+}
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,0 +1,62 @@
+# Top clock trees, then setup and hold repair at the slow and fast corners
+
+source flow/aboyne_obe/settings.tcl
+source flow/aboyne_obe/finish_settings.tcl
+source flow/common/corners.tcl
+source flow/common/sdc_copy.tcl
+source flow/common/clock.tcl
+source flow/common/report.tcl
+source flow/common/hooks.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/stitch/aboyne_obe.odb
+file mkdir $build_dir/cts
+set flow_sdc [sdc_copy $sdc $build_dir/cts/flow.sdc $layout_sdc_drop $layout_sdc_lines]
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire estimate is far above M5, where the trunks run.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Every port that switches gets a buffer of its own.
+buffer_ports -inputs -outputs
+
+# trees
+# The order table's macros join the register tree afterwards, as in the
+# slice. The slices stay on the tree, which balances them by the insertion
+# delay of their timing views.
+set table_clocks {}
+foreach pair [detach_macro_clocks $macro_clock_pins] {
+  lassign $pair iterm net
+  if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
+    $iterm connect $net
+  } else {
+    lappend table_clocks $pair
+  }
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -apply_ndr none {*}$clock_tree_options
+attach_macro_clocks $table_clocks $macro_clock_buffer
+
+# Port budgets follow the trees' mean arrival once they stand.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "trees only: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+placed_timing_report $build_dir/cts
+clock_summary $build_dir/cts clk
+
+write_db $build_dir/cts/aboyne_obe.odb

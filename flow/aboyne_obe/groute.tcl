@@ -1,0 +1,73 @@
+# Top global route, then repair on the routed wires at both corners
+
+source flow/aboyne_obe/settings.tcl
+source flow/aboyne_obe/finish_settings.tcl
+source flow/common/corners.tcl
+source flow/common/sdc_copy.tcl
+source flow/common/clock.tcl
+source flow/common/report.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/cts/aboyne_obe.odb
+file mkdir $build_dir/groute
+set ::clock_tree_built 1
+read_sdc [sdc_copy $sdc $build_dir/groute/flow.sdc $layout_sdc_drop $layout_sdc_lines]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# macro pin edges
+# The order table's pins stand 48 nm apart on M4 along one side edge, as in
+# the slice, on the east edge of a mirrored bank. Vias dropped onto them from
+# M5 break the cut spacing, so M5 is kept off a strip over each pin edge and
+# the pins are reached along M4.
+set block [ord::get_db_block]
+set keepout [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
+set keepout_layer [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $table_master} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+      set left [expr {[$box xMax] - 2 * $keepout}]
+      set right [expr {[$box xMax] + $keepout}]
+    } else {
+      set left [expr {[$box xMin] - $keepout}]
+      set right [expr {[$box xMin] + 2 * $keepout}]
+    }
+    odb::dbObstruction_create $block $keepout_layer $left [$box yMin] $right [$box yMax]
+  }
+}
+
+# route
+file delete $build_dir/groute/congestion.rpt
+global_route -congestion_report_file $build_dir/groute/congestion.rpt
+estimate_parasitics -global_routing
+puts "global route: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt
+estimate_parasitics -global_routing
+
+placed_timing_report $build_dir/groute
+clock_summary $build_dir/groute clk
+set edges 0
+if {[file exists $build_dir/groute/congestion.rpt]} {
+  set report [open $build_dir/groute/congestion.rpt]
+  set edges [llength [lsearch -all [split [read $report] \n] "violation type*"]]
+  close $report
+}
+set summary [open $build_dir/groute/summary.txt a]
+puts $summary "overflow_edges $edges"
+close $summary
+puts "global route: $edges gcell edges over capacity"
+
+write_db $build_dir/groute/aboyne_obe.odb

@@ -1,0 +1,25 @@
+# Book slice layout settings from the clock tree to the GDS, by stage
+
+# clock tree and repair
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 45
+set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 6
+
+# The shift mode gives the inputs no hold budget, against 30 ps in function,
+# and the flops' D inputs keep their hold checks while they shift.
+set shift_sdc_lines {{set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]}}
+
+# routing
+set route_thread_count 8
+set route_top_layer M5
+set route_time_limit 3600
+
+# finish
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

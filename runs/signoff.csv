@@ -1,0 +1,15 @@
+name,figure,value
+obe_slice,bench_accepted_per_kcycle,1000
+obe_slice,bench_latency_cycles,17
+obe_slice,cell_area_um2,5700.61
+obe_slice,core_area_um2,13206.5
+obe_slice,die_area_um2,13716.4
+obe_slice,excepted_endpoints,0
+obe_slice,exceptions,4
+obe_slice,hold_slack_ns,0.005084
+obe_slice,period_ns,0.943
+obe_slice,power_mw,83.0865
+obe_slice,setup_slack_ns,0.022725
+obe_slice,synth_cells,24904
+obe_slice,timed_endpoints,37434
+obe_slice,wire_length_um,247389
