@@ -42,9 +42,9 @@ early: stitch-slice synth-top
 # the slice through global placement, its checks, and the placed netlist
 # with scan proved equal to the RTL
 ci-flow: synth-slice layout-ci-slice
-	$(MAKE) --no-print-directory eqcheck-slice SLICE_EQ_NETLIST=build/obe_slice/stitch/obe_slice.v
+	$(MAKE) --no-print-directory equiv-slice SLICE_EQ_NETLIST=build/obe_slice/stitch/obe_slice.v
 
-check: eqcheck-slice eqcheck-top
+check: equiv-slice equiv-top
 
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the last line counts them.
@@ -61,7 +61,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function-top:
-	signoff run signoff/aboyne_obe.toml --only lock,design,bench,mutants --out build/ci/aboyne_obe
+	signoff run signoff/aboyne_obe.toml --only lock,design,bench,coverage,mutants --out build/ci/aboyne_obe
 
 ci-function-slice:
 	signoff run signoff/obe_slice.toml --only lock,design,bench --out build/ci/obe_slice
