@@ -22,3 +22,4 @@ top-route-1,aboyne_obe,detailed route,78.6,0.0,6.3,0,no pin access,101181,71.0,2
 top-route-2,aboyne_obe,detailed route,26.7,0.0,6.1,0,0,101181,70.9,19927,runs/top_route_1.rst
 top-signoff-1,aboyne_obe,whole sign-off,50.87,not given,-43.10,not run,0,101181,70.9,19927,runs/top_signoff_1.rst
 top-route-3,aboyne_obe,detailed route,55.8,0.0,6.5,0,0,101181,70.9,19933,runs/top_route_1.rst
+top-signoff-2,aboyne_obe,whole sign-off,84.03,not given,6.50,not run,0,101181,70.9,19933,runs/top_signoff_1.rst

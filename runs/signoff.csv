@@ -1,4 +1,19 @@
 name,figure,value
+aboyne_obe,bench_accepted_per_kcycle,1000
+aboyne_obe,bench_latency_cycles,17
+aboyne_obe,cell_area_um2,3051.38
+aboyne_obe,core_area_um2,101181
+aboyne_obe,die_area_um2,102654
+aboyne_obe,excepted_endpoints,332
+aboyne_obe,exceptions,16
+aboyne_obe,hold_slack_ns,0.006501
+aboyne_obe,max_delays_ns,14.943
+aboyne_obe,period_ns,0.943
+aboyne_obe,power_mw,375.211
+aboyne_obe,setup_slack_ns,0.084031
+aboyne_obe,synth_cells,9810
+aboyne_obe,timed_endpoints,18826
+aboyne_obe,wire_length_um,228035
 obe_slice,bench_accepted_per_kcycle,1000
 obe_slice,bench_latency_cycles,17
 obe_slice,cell_area_um2,5700.61

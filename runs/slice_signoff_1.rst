@@ -48,8 +48,9 @@ margin of the layout steps. The DRC deck counts 13,311 markers of rules that
 stock blocks break as well, which it does not fail. ``record`` wrote its 14
 figures to ``runs/signoff.csv``. The top's grid step was later redone with
 the slices moved onto the top's tracks, which moved every feed point 46 nm
-along its strap. The configuration now names the new points, and the IR
-check has not been run on them.
+along its strap. The configuration now names the new points, and a run of
+the power and IR checks alone on them (``--only power,ir``) passed with a
+drop of 0.657% (4.14 mV).
 
 ======================= ============= =============
 Figure                  first run     second run

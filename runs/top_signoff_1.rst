@@ -13,8 +13,9 @@ The first run took 29 minutes, most of it in DRC, and ended::
 
   SIGNOFF FAIL aboyne_obe (not signed off): 24 passed; failed: mutants, crossings, drc, slack, electrical, record
 
-Three failures came from the layout flow and were mended before the second
-run. The reset inputs missed removal in shift mode, where the resets are
+Three failures were mended before the second run, two of them in the
+layout flow, and ``record`` had no row yet, so the second run was made with
+``--record``. The reset inputs missed removal in shift mode, where the resets are
 plain inputs with no hold budget::
 
   fail removal/shift/SS: -0.043104 ns (at least 0), reg_rst_n to u_reg_reset.stage2$_DFF_PN0_/RESETN
@@ -28,7 +29,7 @@ the RTL calls them ``held_we``, ``held_address`` and ``held_wdata``, which
 left 45 crossings unlisted. The configuration now names them as the RTL
 does.
 
-The other two are not from the layout flow. The mutant run caught 24 of 30
+The other two remain. The mutant run caught 24 of 30
 mutants (80%, at least 85%). DRC found 2,516 markers in two rules, both on
 the top's supply grid::
 
@@ -42,19 +43,35 @@ at 640 nm, or split the M8 straps. The first M4 markers lie at the south edge
 of slice 1, where a 2 um VSS via stack stands, and we have not found their
 cause yet.
 
+Second run
+----------
+
+The second run judged top-route-3 and took 39 minutes, with other work on
+the machine::
+
+  SIGNOFF FAIL aboyne_obe (not signed off): 27 passed; failed: mutants, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Crossings, slack and electrical passed. The mutant run and the grid's DRC
+markers are as before (1,189 and 1,266 markers in the same two rules), and
+both stand in ``signoff/pending``. ``record`` wrote the top's figures to
+``runs/signoff.csv``.
+
 ===================== ============= =============
 Figure                first run     second run
 ===================== ============= =============
-setup slack, func SS  50.87 ps
-hold slack, func FF   6.18 ps
-removal, shift SS     -43.10 ps
-clock latency, SS     516.1 ps
-clock skew            45.1 ps
-power                 375.2 mW
-IR drop               1.54%
-router violations     0
-DRC markers           2,516
+setup slack, func SS  50.87 ps      84.03 ps
+hold slack, func FF   6.18 ps       6.50 ps
+hold, shift SS        -43.10 ps     19.42 ps
+hold, shift FF        -34.93 ps     6.50 ps
+clock latency, SS     516.1 ps      513.9 ps
+clock skew            45.1 ps       41.0 ps
+power                 375.2 mW      375.2 mW
+IR drop               1.54%         1.54%
+router violations     0             0
+DRC markers           2,516         2,455
 ===================== ============= =============
 
-The ``levels`` check passed, finding the slice's passing run on the same
-GDS and RTL.
+The shift-mode hold figures include the removal checks of the resets. The
+``levels`` check passed in both runs, finding the slice's passing run on
+the same GDS and RTL. The clock latency at the top's registers, 514 ps at
+SS, lies under the 595 ps that the plan allows from the clock pin.
