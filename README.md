@@ -17,17 +17,18 @@ west, the four slices as a 2x2 array, the trigger merge on the east edge.
 ## Status
 
 The design is **not signed off**. The slice `obe_slice` gave SIGNOFF PASS
-in its second whole run (runs/slice_signoff_1.rst). The top `aboyne_obe`
-is routed with a GDS, and its first whole run failed on mutants, crossings,
-DRC on the supply grid, shift-mode removal and port buffers; the flow has
-since mended the last three (runs/top_signoff_1.rst). The ECO revision is
-not started. Figures come from the runs named in the last column, made on
-the work tree of commit `e1ceea9` and its parents unless stated.
+in its second whole run (runs/slice_signoff_1.rst). The top `aboyne_obe` is
+routed with a GDS, and its second whole run passed 27 checks and failed on
+mutants and on DRC markers of the supply grid's via stacks, both listed in
+`signoff/pending` (runs/top_signoff_1.rst). The ECO revision is not
+started. Figures come from the runs named in the last column, made on the
+layout scripts and RTL as committed up to `e1ceea9`; the testbench of those
+runs is the one committed in `0261b91`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, slice, signed off | setup and hold slack >= 0 | +22.7 ps setup (func SS), +5.1 ps hold (FF) | runs/slice_signoff_1.rst, second run |
-| core clock at SS, top | setup and hold slack >= 0 | +50.9 ps setup, -43.1 ps removal in shift (mended in the flow, not yet re-run) | runs/top_signoff_1.rst |
+| core clock at SS, top | setup and hold slack >= 0 | +84.0 ps setup (func SS), +6.5 ps hold (FF) | runs/top_signoff_1.rst, second run |
 | throughput | 1,000 messages per 1,000 cycles | 1,000 | bench run workload |
 | message-to-trigger latency | at most 18 cycles | 17 | bench run latency |
 | cells, slice (estimate) | about 24,000 | 24,904 synthesized | runs/synthesis.rst |
@@ -36,8 +37,8 @@ the work tree of commit `e1ceea9` and its parents unless stated.
 | slice utilization | 54% | 54% at floorplan, 60.9% routed | doc/floorplan.rst, runs/runs.csv |
 | channels between slices | at most 10 um | 10 um | doc/floorplan.rst |
 | routing layers | slice M1-M5, top M1-M7 | as limited; the slice passes signoff's routing check | runs/slice_signoff_1.rst |
-| clock insertion, slice / top registers | at most 595 ps over the block | 235.5 ps in the slice, 516.1 ps at the top's registers; flat figure over both levels not measured | sign-off runs |
-| clock skew | at most 100 ps | 40.0 ps slice, 45.1 ps top (each level alone) | sign-off runs |
+| clock insertion, slice / top registers | at most 595 ps over the block | 235.5 ps in the slice, 513.9 ps at the top's registers; flat figure over both levels not measured | sign-off runs |
+| clock skew | at most 100 ps | 40.0 ps slice, 41.0 ps top (each level alone) | sign-off runs |
 | static IR drop | 1% slice, 2% top (3% in all) | 0.66% slice, 1.54% top | sign-off runs |
 | mutants, top | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | signoff/pending |
 | coverage | 90% lines and branches | 100%, 100% | bench |
@@ -49,11 +50,14 @@ macros' timing and power) are estimates.
 
 ## What is open
 
-- `signoff/pending`: the top's mutants (24 of 30 caught).
-- The top's whole sign-off: DRC markers on the supply grid's via stacks
-  (M6 landing width, M4 width), and a second run after the flow's fixes.
-- The slice's IR check has not been run on the feed points as moved by the
-  top's latest grid step.
+- `signoff/pending`: the top's mutants (24 of 30 caught), and the top's DRC
+  markers on the supply grid's via stacks (1,266 of M6.W.2, the M6 landings
+  of the M5-to-M8 stacks are 1.93 um tall against 640 nm; 1,189 of M4.W.3,
+  cause not found yet).
+- The slice needs about 5,300 hold buffers, almost all on scan inputs, for
+  shift-mode hold; its hold margin is 5.1 ps at FF.
+- Sign-off puts 78.7 mW on the slice's register files, far above the 4 mW
+  each that the specification assumes; not yet explained.
 - Not built yet: the project's own scripts for the scan shift simulation,
   flat timing, clock insertion and skew across both levels, the SLVT share,
   the IR split and the four-state reset simulation; the measured clamp
