@@ -66,7 +66,9 @@ ci-function-top:
 ci-function-slice:
 	signoff run signoff/obe_slice.toml --only lock,design,bench --out build/ci/obe_slice
 
-# whole sign-off of every level, the slice first
-signoff:
-	signoff run -j 4 signoff/obe_slice.toml
-	signoff run -j 4 signoff/aboyne_obe.toml
+# Whole sign-off of every level, the slice first, from the routed databases
+# and GDS that the layout stages rebuild when their inputs change. The top's
+# configuration reads the slice's report from build/signoff_full.
+signoff: gds-slice views-slice gds-top
+	signoff run -j 4 signoff/obe_slice.toml --out build/signoff_full/obe_slice
+	signoff run -j 4 signoff/aboyne_obe.toml --out build/signoff_full/aboyne_obe
