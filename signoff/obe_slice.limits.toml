@@ -28,3 +28,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# The outline frozen with the RTL: the die that 54% utilization gives to the
+# frozen netlist, counting macros (140.72 x 97.47 um)
+[[goal]]
+figure = "die_area_um2"
+min = 13650
+max = 13790

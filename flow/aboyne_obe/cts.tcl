@@ -7,6 +7,7 @@ source flow/common/sdc_copy.tcl
 source flow/common/clock.tcl
 source flow/common/report.tcl
 source flow/common/hooks.tcl
+source flow/common/scan.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/stitch/aboyne_obe.odb
@@ -46,6 +47,17 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "trees only: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# Chains were stitched by location before the trees stood. Hops across clock
+# leaves miss hold at FF, so each leaf's flops now follow each other.
+foreach {clock chains} $scan_chain_clocks {
+  scan_hop_report $clock $chains $hold_margin
+  scan_restitch_by_leaf $clock $chains $scan_last_avoid
+}
+estimate_parasitics -placement
+foreach {clock chains} $scan_chain_clocks {
+  scan_hop_report $clock $chains $hold_margin
+}
 
 # repair
 repair_design

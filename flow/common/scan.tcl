@@ -196,3 +196,265 @@ proc scan_stitch {clock chains in_port out_port last_avoid buffer_master} {
   }
   return $count
 }
+
+# Scan flops of one clock, in the order of all_registers
+proc scan_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc single_input_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A chain as it stands, traced back from its output buffer: the flops from
+# first to last, the net at the first SI, and the buffers that repair put
+# between the flops.
+proc scan_chain_trace {chain flop_set} {
+  set block [ord::get_db_block]
+  set tail [$block findInst scan_out_buffer_$chain]
+  set net [[$tail findITerm A] getNet]
+  set flops {}
+  set buffers {}
+  set head $net
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $flop_set [$inst getName]]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+      set head $net
+    } elseif {[single_input_cell $inst]} {
+      lappend buffers $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      break
+    }
+  }
+  return [list $flops $head $buffers]
+}
+
+# Hops of the chains of one clock that cross from one clock leaf net to
+# another, and the SI pins whose hold slack lies under the margin, each
+# counted for hops within a leaf and across leaves.
+proc scan_hop_report {clock chains margin} {
+  set flop_set [dict create]
+  foreach inst [scan_flops $clock] {
+    dict set flop_set [$inst getName] 1
+  }
+  set counts [dict create same 0 cross 0 same_short 0 cross_short 0]
+  set worst [dict create same inf cross inf]
+  foreach chain $chains {
+    lassign [scan_chain_trace $chain $flop_set] flops
+    set previous ""
+    foreach inst $flops {
+      if {$previous ne ""} {
+        set kind [expr {[[$inst findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet] ? "same" : "cross"}]
+        dict incr counts $kind
+        set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+        if {$slack < [dict get $worst $kind]} {
+          dict set worst $kind $slack
+        }
+        if {$slack < $margin} {
+          dict incr counts ${kind}_short
+        }
+      }
+      set previous $inst
+    }
+  }
+  puts [format "scan hops on %s: %d within a leaf (%d under %g ps hold slack, worst %s), %d across leaves (%d under, worst %s)" \
+    $clock [dict get $counts same] [dict get $counts same_short] $margin [dict get $worst same] \
+    [dict get $counts cross] [dict get $counts cross_short] [dict get $worst cross]]
+  return $counts
+}
+
+# Order of flops by location, each next one the nearest to the one before
+proc nearest_order {flops x y} {
+  set left {}
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    lappend left [list $inst $fx $fy]
+  }
+  set order {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    foreach item $left index [lsearch -all $left *] {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $left $best] inst x y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Restitch the chains of one clock once the tree stands, so that the flops of
+# each clock leaf follow each other. A hop within a leaf meets hold with the
+# flop's own clock to output, while a hop across leaves sees the skew and the
+# derates of both branches. Leaves are taken in stripes from west to east,
+# each chain's stripe north on its west half and back south on its east half,
+# as when the chains were stitched by location.
+proc scan_restitch_by_leaf {clock chains last_avoid} {
+  set block [ord::get_db_block]
+  set flops [scan_flops $clock]
+  set flop_set [dict create]
+  foreach inst $flops {
+    dict set flop_set [$inst getName] 1
+  }
+
+  # the chains as they stand
+  set heads {}
+  set old_buffers {}
+  set traced 0
+  foreach chain $chains {
+    lassign [scan_chain_trace $chain $flop_set] chain_flops head buffers
+    lappend heads $head
+    set old_buffers [concat $old_buffers $buffers]
+    incr traced [llength $chain_flops]
+  }
+  if {$traced != [llength $flops]} {
+    error "scan: traced $traced flops on $clock's chains, but the clock has [llength $flops]"
+  }
+
+  # leaves and their centres
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {name members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list $name [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] [llength $members]]
+  }
+
+  # stripes of leaves, as many as chains, by flop count
+  set centres [lsort -integer -index 1 $centres]
+  set count [llength $flops]
+  set chain_count [llength $chains]
+  set stripes {}
+  set stripe {}
+  set taken 0
+  set position 1
+  foreach centre $centres {
+    lappend stripe $centre
+    incr taken [lindex $centre 3]
+    if {$taken >= $position * $count / $chain_count && $position < $chain_count} {
+      lappend stripes $stripe
+      set stripe {}
+      incr position
+    }
+  }
+  lappend stripes $stripe
+
+  # one sequence: stripe by stripe, leaves up the west half and down the east
+  set sequence {}
+  foreach stripe $stripes {
+    set half [expr {[llength $stripe] / 2}]
+    set west [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+    set x 0
+    set y 0
+    if {[llength $sequence] > 0} {
+      lassign [[lindex $sequence end] getLocation] x y
+    }
+    foreach centre [concat $west $east] {
+      set members [nearest_order [dict get $leaves [lindex $centre 0]] $x $y]
+      set sequence [concat $sequence $members]
+      lassign [[lindex $members end] getLocation] x y
+    }
+  }
+
+  # Every SI comes off its net.
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  foreach chain $chains {
+    [[$block findInst scan_out_buffer_$chain] findITerm A] disconnect
+  }
+  # new chains, cut from the sequence at equal counts
+  set start 0
+  foreach chain $chains head $heads position [lsearch -all $chains *] {
+    set end [expr {($position + 1) * $count / $chain_count}]
+    set order [lrange $sequence $start [expr {$end - 1}]]
+    set start $end
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [matches_any [[lindex $order $last] getName] $last_avoid]} {
+      incr last -1
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set previous_net $head
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous_net
+      set output [$inst findITerm QN]
+      set previous_net [$output getNet]
+      if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block [$inst getName]_scan_q]
+        $output connect $previous_net
+      }
+    }
+    set buffer [$block findInst scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous_net
+    lassign [[lindex $order end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan: chain $chain on $clock restitched by clock leaf, [llength $order] flops"
+  }
+
+  # Buffers of the old chains that now drive nothing go.
+  set names [lmap inst $old_buffers {$inst getName}]
+  set removed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      remove_unloaded $inst
+      if {[$block findInst $name] eq "NULL"} {
+        incr removed
+      }
+    }
+  }
+  puts "scan: [dict size $leaves] clock leaves on $clock, $removed of [llength $names] buffers of the old chains removed"
+}

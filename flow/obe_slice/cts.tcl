@@ -7,6 +7,7 @@ source flow/common/sdc_copy.tcl
 source flow/common/clock.tcl
 source flow/common/report.tcl
 source flow/common/hooks.tcl
+source flow/common/scan.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/stitch/obe_slice.odb
@@ -39,6 +40,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_checks -path_delay max -format end > $build_dir/cts/tree_only.rpt
 puts "tree only: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# Chains were stitched by location before the tree stood. Hops across clock
+# leaves miss hold at FF, so each leaf's flops now follow each other.
+foreach {clock chains} $scan_chain_clocks {
+  scan_hop_report $clock $chains $hold_margin
+  scan_restitch_by_leaf $clock $chains $scan_last_avoid
+}
+estimate_parasitics -placement
+foreach {clock chains} $scan_chain_clocks {
+  scan_hop_report $clock $chains $hold_margin
+}
 
 # repair
 repair_design

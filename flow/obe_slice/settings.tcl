@@ -8,9 +8,12 @@ set macro_masters {fakeregfile_128x64}
 set macro_views {}
 set thread_count 4
 
-# An empty core width is derived from the cell area. The environment can
-# override these for a trial run.
-set core_width {}
+# The outline is frozen with the RTL: the core is 138.56 um wide (die
+# 140.72 x 97.47 um), the width that 54% utilization gave the frozen netlist,
+# counting macros. A later netlist change moves the utilization, not the
+# outline. An empty core width derives it from the cell area again. The
+# environment can override these for a trial run.
+set core_width 138.56
 foreach name {netlist sdc build_dir core_width} {
   if {[info exists ::env(SLICE_[string toupper $name])]} {
     set $name $::env(SLICE_[string toupper $name])
