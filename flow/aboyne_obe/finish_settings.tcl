@@ -24,6 +24,7 @@ set layout_sdc_lines [list "set_false_path -from \[get_ports $scan_enable\]" \
   {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]}]
 
 # routing
+set slice_cover_layer M6
 set route_thread_count 8
 set route_top_layer M7
 set route_time_limit 3600

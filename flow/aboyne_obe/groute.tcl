@@ -40,6 +40,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# slices
+# Flat timing reads each level's own extraction, so a top wire on M6 over a
+# slice would couple to the slice's M5 wires unseen. The top's signals cross
+# the slices on M7 and turn in the channels.
+set cover_layer [[[ord::get_db] getTech] findLayer $slice_cover_layer]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $cover_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # route
 file delete $build_dir/groute/congestion.rpt
 global_route -congestion_report_file $build_dir/groute/congestion.rpt
