@@ -11,9 +11,10 @@ FLAT_LIMITS ?= signoff/aboyne_obe.limits.toml
 FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(FLAT_OUT)/$(mode)_$(corner).txt))
 
 .PHONY: checks-layout checks-layout-bad check-flat-timing check-clock-flat check-slvt check-utilization \
-	check-ir-split check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad
+	check-ir-split check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
+	check-wires-over-slices check-wires-over-slices-bad
 
-checks-layout: check-flat-timing check-clock-flat check-slvt check-utilization check-ir-split
+checks-layout: check-flat-timing check-clock-flat check-slvt check-utilization check-ir-split check-wires-over-slices
 
 # flat timing sessions, one for each mode and corner
 $(FLAT_OUT)/aboyne_obe.spef: $(CHECK_TOP)/aboyne_obe.odb checks/extract.tcl
@@ -56,6 +57,14 @@ check-slvt:
 	@set -o pipefail; python3 checks/slvt_share.py --top $(CHECK_TOP)/aboyne_obe.v --slice $(CHECK_SLICE)/obe_slice.v \
 		| tee $(CHECKS_OUT)/slvt.txt
 
+# The top's signal wires above the slices, by layer. Flat timing extracts
+# each level alone, so the layer just above the slices' M5 must stay clear.
+CHECK_SLICE_LEF ?= build/obe_slice/views/obe_slice.lef
+check-wires-over-slices:
+	@mkdir -p $(CHECKS_OUT)
+	@set -o pipefail; python3 checks/wires_over_slices.py $(CHECK_TOP)/aboyne_obe.def --lef $(CHECK_SLICE_LEF) --max M6=0 \
+		| tee $(CHECKS_OUT)/wires_over_slices.txt
+
 # slice utilization at the floorplan and the channels of the top's slice array
 CHECK_FLOORPLAN_DB ?= build/obe_slice/floorplan/obe_slice.odb
 CHECK_TOP_DEF ?= $(CHECK_TOP)/aboyne_obe.def
@@ -78,7 +87,8 @@ check-ir-split:
 		| tee $(CHECKS_OUT)/ir_split.txt
 
 # Each check must fail on its bad case, and for the reason that the case was made for.
-checks-layout-bad: check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad
+checks-layout-bad: check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
+	check-wires-over-slices-bad
 	@echo "every layout check fails on its bad case as it should"
 
 BAD_OUT = $(CHECKS_OUT)/bad
@@ -119,3 +129,10 @@ check-ir-split-bad:
 		> $(BAD_OUT)/ir_split.txt; test $$? -ne 0
 	grep -q "^FAIL IR split: .*VDD slice .* over its 1%; VDD sum .* over 3%" $(BAD_OUT)/ir_split.txt
 	@tail -1 $(BAD_OUT)/ir_split.txt
+
+check-wires-over-slices-bad:
+	@mkdir -p $(BAD_OUT)
+	python3 checks/wires_over_slices.py tests/cases/wires_over_slice.def --lef tests/cases/slice_outline.lef --max M6=0 \
+		> $(BAD_OUT)/wires_over_slices.txt; test $$? -ne 0
+	grep -q "^wires over slices: FAIL: u_slice0 has 140.7 um on M6, over 0" $(BAD_OUT)/wires_over_slices.txt
+	@tail -1 $(BAD_OUT)/wires_over_slices.txt

@@ -71,7 +71,7 @@ $(SLICE_LAYOUT)/timing/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_
 $(SLICE_LAYOUT)/timing/summary.txt: $(SLICE_LAYOUT)/timing/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/timing.tcl
 
-$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/cts/obe_slice.odb: $(SLICE_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/cts.tcl
@@ -206,7 +206,7 @@ $(TOP_LAYOUT)/check/floorplan.txt: $(TOP_LAYOUT)/check/inputs.sum
 
 TOP_FINISH_SETTINGS = flow/aboyne_obe/settings.tcl flow/aboyne_obe/finish_settings.tcl
 
-$(TOP_LAYOUT)/cts/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(SLICE_ROUTED_VIEWS) $(TOP_SDC) flow/aboyne_obe/cts.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+$(TOP_LAYOUT)/cts/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(SLICE_ROUTED_VIEWS) $(TOP_SDC) flow/aboyne_obe/cts.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/cts/aboyne_obe.odb: $(TOP_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/cts.tcl
