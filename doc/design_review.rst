@@ -133,6 +133,17 @@ First review
      - Register accesses are served during initialization, and only the feed
        waits.
      - bench run registers
+   * - R13
+     - ``trig_ready`` is held low while the dispatcher sends to slice 0 in
+       every cycle. The FIFO reserves all ten entries and the ingress stops
+       at two operations, because the stop rule counted six transfers on the
+       link where the four-register loop carries four. Ingress entries 2 and 3
+       never hold an operation, and their mutants survive.
+     - minor
+     - The link window is four and the ingress holds two. ``op_ready`` is
+       unchanged cycle for cycle, and the 12 places of the budget are all
+       used, so a longer link needs a deeper ingress.
+     - bench run backpressure, run record "Ingress queue depth"
 
 Second review
 -------------

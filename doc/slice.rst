@@ -19,7 +19,7 @@ loads it into the input register.
 Stage       Edge  Work
 =========== ===== =================================================================
 input       0     pin registers of ``op_valid`` and ``op_data``
-ingress     1     four-entry queue, whose entry 0 is the head
+ingress     1     two-entry queue, whose entry 0 is the head
 lookup      2     held-list decision, ladder read address
 accumulate  3     level value with forwarding, deltas added, result registered
 update      4     ladder write, count map write, held quantities, write-back register
@@ -142,14 +142,17 @@ than 10 records are reserved, one for every operation between lookup and the
 FIFO and one for every record in the FIFO. An operation that fires nothing
 returns its reservation at the compare stage.
 
-``op_ready`` is decided a cycle before it shows, and the link may still deliver
-for four cycles after it falls, so six operations can arrive after any
-decision. ``op_ready`` is therefore high while the operation in the input
-register, the queued operations, the reserved records and six more fit in the
-ingress queue and the FIFO together, which is 14 places. At full rate with a
-record from every operation, one operation is in the input register, one is
-queued and six records are reserved (five stages and one FIFO entry), so
-``op_ready`` stays high.
+The link is a loop of four registers: ``op_ready``, the dispatcher's copy of
+it, its link register and the slice's input register. Three operations are
+already on the way when the slice decides ``op_ready``, and the decision admits
+a fourth. ``op_ready`` is therefore high while the operation in the input
+register, the queued operations, the reserved records and four more fit in the
+ingress queue and the FIFO together, which is 12 places. The queue grows past
+one operation only while all 10 records are reserved, so it never holds more
+than two (run record "Ingress queue depth"). At full rate with a record from
+every operation, one operation is in the input register, one is queued and six
+records are reserved (five stages and one FIFO entry), so ``op_ready`` stays
+high.
 
 Reset and initialization
 ------------------------
@@ -218,7 +221,7 @@ level pipeline with held lists 6,940    2,482
 trigger evaluation             1,824    591
 trigger FIFO                   1,144    656
 register file and counter      764      320
-ingress queue                  576      215
+ingress queue (four entries)   576      215
 whole slice                    24,748   8,649
 ============================== ======== ==========
 

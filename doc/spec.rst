@@ -81,8 +81,9 @@ The plan allowed a reserve of levels behind the visible ones; the pipeline
 model and the RTL show that none is needed (``RESERVE_DEPTH`` is 0). The
 slice takes one operation every cycle through these stages:
 
-1. Ingress. A four-entry buffer behind the boundary register takes the
-   operations still on the link after ``op_ready`` falls.
+1. Ingress. A two-entry buffer behind the boundary register takes the
+   operations still on the link after ``op_ready`` falls. The stop rule lets
+   it fill only while every FIFO entry is reserved.
 2. Lookup. The tick is compared with the held levels, as they will be once the
    two operations ahead have updated them. An operation that empties a held
    level of a full list uses its read slot to fetch the next occupied level
@@ -267,8 +268,9 @@ interface).
    * - slice ``op_ready``
      - 5 in the pipeline plus 4 on the link
      - ``op_ready`` falls unless the ingress buffer and the FIFO together can
-       take every operation already sent and four more
-     - FIFO of at least ten entries, ingress buffer of four
+       take every operation and record that the slice already holds, and four
+       more
+     - FIFO of at least ten entries, ingress buffer of two
    * - dispatcher queue of each slice
      - 3 table stages plus 1 issue
      - the parser is held while the queue has four or fewer free entries
@@ -311,17 +313,38 @@ Sizes and outline
 Cell counts
 ~~~~~~~~~~~
 
-The planned sizes are about 24,000 cells for each slice and 16,000 for the
-top, 112,000 placed cells in all (4 x 24,000 + 16,000) and 40,000 unique. The
-sign-off ceilings are twice the planned counts. The slice is heavy in
-flip-flops, and we count them to check the area.
+The requirements estimated about 24,000 cells for each slice and 16,000 for
+the top's own logic, 112,000 in all (4 x 24,000 + 16,000) and 40,000 unique.
+Synthesis of the frozen RTL gives the counts below. The two synthesized
+levels name the run that made them, and the last two rows are their sums,
+so a new netlist changes only the first two rows.
+
+=================================== ========= ============ =====================
+Level                               Estimate  Synthesized  Run
+=================================== ========= ============ =====================
+``obe_slice``                       24,000    24,904       fourth whole sign-off
+``aboyne_obe``, own logic           16,000    9,810        fourth whole sign-off
+unique, one slice and the top       40,000    34,714       sum
+whole block, four slices and top    112,000   109,426      sum
+=================================== ========= ============ =====================
+
+The slice is 3.8% over its estimate and the top 39% under it. We therefore
+correct the top's planned size to 10,000 cells, which plans the block at
+106,000 cells in all and 34,000 unique. The sign-off ceilings were set at
+twice the first estimates (48,000 and 32,000 cells) and are kept. The first
+synthesis, on the RTL before the freeze, gave the top 9,592 cells (run record
+"First synthesis"). Layout then adds taps, the clock tree, buffers and hold
+repair, and the routed netlists of the third whole sign-off runs hold 34,448
+cells in the slice and 19,686 in the top.
+
+The slice is heavy in flip-flops, and we count them to check the area.
 
 ======================================================= =========
 Slice flip-flops                                        Count
 ======================================================= =========
 sorted lists, 8 instruments x 2 sides x 7 x 39 bits     4,368
 occupancy map and count state, 2 bits x 2,048 levels    4,096
-trigger FIFO and ingress buffer                         about 900
+trigger FIFO and ingress buffer                         about 760
 pipeline, forwarding and replacement registers          about 600
 thresholds, conditions, counter and boundary registers  about 500
 total                                                   about 10,500
@@ -329,7 +352,111 @@ total                                                   about 10,500
 
 A list entry is 39 bits: tick (7), quantity (24) and count (8). The count
 state of each level comes from the second review's case 1 and was not in the
-planned sizes.
+planned sizes. The first synthesis counts 8,691 flip-flops in the slice,
+fewer than planned because the sorted lists have no reserve. The slice
+document gives them by unit (Size and timing).
+
+Top by unit
+~~~~~~~~~~~
+
+The top keeps no book state. The order table's entries are in its four
+macros, and the thresholds, conditions and overflow counters are in the
+slices. The top holds queues, boundary and pipeline registers, and the
+multiplexers in front of them. The table below splits the synthesized
+netlist of the fourth whole sign-off run by unit. Registers and clock gates
+are counted by instance name. Every other cell is counted with the unit
+whose registers, macro pins or ports it feeds, and a cell that feeds
+several units is shared between them, so that column is approximate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 10 10 10
+
+   * - Unit
+     - Registers hold
+     - Registers
+     - Clock gates
+     - Cells
+   * - parser
+     - the feed word's 117 used bits, the skid and issue registers (67 bits
+       each), bank busy and the range counter
+     - 299
+     - 1
+     - about 800
+   * - order table control
+     - the issued message at read and at entry (65 bits each), the entry read
+       (39), the operation (53), the write-back, two error counters and the
+       initialization address
+     - 357
+     - 0
+     - about 1,660
+   * - dispatcher
+     - four queues of eight 53-bit operations and four link registers
+     - 1,957
+     - 36
+     - about 3,600
+   * - trigger merge
+     - four boundary registers and four buffers of four 62-bit records, the
+       round robin, and the 64-bit output and skid registers
+     - 1,408
+     - 16
+     - about 2,920
+   * - register port
+     - the front's held words and read data, three synchronizers, the
+       slices' answers (4 x 33 bits) and the core's access registers
+     - 302
+     - 0
+     - about 820
+   * - resets and ports
+     - two reset synchronizers, with eight port buffers and a tie cell
+     - 4
+     - 0
+     - 16
+   * - whole top
+     -
+     - 4,327
+     - 53
+     - 9,810
+
+The dispatcher and the merge make up two thirds of the top. Their queues
+and buffers alone are 2,688 flip-flops (4 x 8 x 53 and 4 x 4 x 62), and each
+entry brings its write enable and its share of a read multiplexer. The
+merge's four buffers are the four records that its stop rule must absorb
+(Backpressure). The dispatcher's queues have eight entries where five would
+meet the rule, so that a short stop of one slice does not hold the parser at
+once. The parser, the table control and the register port take about 3,300
+cells together, because they register, check and forward words. Beyond the
+table's two 25-bit quantity sums and three 32-bit error counters, the top
+has no wide arithmetic, and it has no search, sorted list or compare tree,
+which is where most of a slice's cells go.
+
+The estimate of 16,000 was therefore about 6,000 cells high. The count is
+that of the RTL as it stands. Nothing was cut from it to reach the figure,
+and nothing is added to meet the old estimate.
+
+Sorted depth
+~~~~~~~~~~~~
+
+``BOOK_DEPTH`` may be 3 to 6. It changes the slice and no part of the top.
+The slice was synthesized at each depth (run record "First synthesis",
+Sorted depth), and the whole block below adds four slices to the top's
+9,810 cells.
+
+============== ============ =========== ============ ============
+``BOOK_DEPTH`` Slice cells  vs. 24,000  Whole block  vs. 112,000
+============== ============ =========== ============ ============
+3              23,824       -0.7%       105,106      -6.2%
+4              24,904       +3.8%       109,426      -2.3%
+5              26,189       +9.1%       114,566      +2.3%
+6              27,688       +15.4%      120,562      +7.6%
+============== ============ =========== ============ ============
+
+``BOOK_DEPTH`` stays 4. The record's imbalance field is 27 bits signed and
+holds four levels at the feed's limit (Level limits). The record has no
+spare bit, so a depth of 5 or 6 would change the interface. Of 3 and 4,
+depth 4 keeps both the slice and the block within 4% of their estimates,
+while depth 3 leaves the block 6.2% under. Each step of depth adds about 550
+flip-flops and 1,300 cells to a slice.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -394,8 +521,9 @@ total                                                       438
 
 The first outline is therefore about 440 by 220 um (aspect 2.0). The macros
 and slices cover 4 x 3,387 + 4 x 12,350 = 62,950 um2 of 96,800 um2, and the
-top's own cells (about 16,000 at 0.15 um2, 2,400 um2) leave the rest of the
-area mostly to wiring. Each table pair faces its pins into a channel of about
+top's own cells (about 10,000 at 0.15 um2, 1,500 um2) leave the rest of the
+area mostly to wiring. After routing, with the clock tree, buffers and hold
+repair, they cover 3,021 um2 (fourth whole sign-off run). Each table pair faces its pins into a channel of about
 14 um, where the two banks' read, write and forming logic is placed, and the
 south strip carries the clock trunk, the reset synchronizers and the register
 port. If the slices grow wider, the outline grows by twice that amount. The

@@ -27,12 +27,15 @@ module obe_slice
   output logic [3:0]  scan_out
 );
 
-  localparam int INGRESS_DEPTH = 4;
+  // The stop rule lets the queue grow only while the FIFO is reserved in full,
+  // and then by no more than two operations.
+  localparam int INGRESS_DEPTH = 2;
   localparam int TRIG_FIFO_DEPTH = 10;
 
-  // op_ready is decided a cycle before it shows, and the link delivers for four
-  // cycles after it falls, so six operations can still arrive after any decision.
-  localparam int LINK_WINDOW = 6;
+  // The link is a loop of four registers (op_ready, the dispatcher's copy of it,
+  // its link register and op_valid_q). Three operations are already on the way
+  // when room is decided, and room admits a fourth.
+  localparam int LINK_WINDOW = 4;
 
   // scan is stitched after placement
   assign scan_out = '0;

@@ -2,7 +2,7 @@
 module obe_slice_ingress
   import obe_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 2
 ) (
   input  logic                        clk,
   input  logic                        reset,
