@@ -158,6 +158,11 @@ module obe_tb;
   int ready_pattern = 0;
   bit measure_latency = 0;
   int max_latency = 0;
+
+  // The bench sees a record one edge after the edge that raised it, so the
+  // raising edge is kept for the latency figure of the interface.
+  bit record_on_port = 0;
+  longint record_raised_cycle = 0;
   longint records_seen = 0;
   expected_t expected_records[4][$];
   longint tag_record_cycle[int];
@@ -233,7 +238,7 @@ module obe_tb;
       fail($sformatf("record mismatch, slice %0d\n  seen     %s\n  expected %s", slice, describe_record(record),
                      describe_record(entry.record)));
     end
-    latency = int'(cycle - entry.accept_cycle);
+    latency = int'(record_raised_cycle - entry.accept_cycle);
     if (measure_latency && latency > max_latency) max_latency = latency;
     if (entry.tag != 0) tag_record_cycle[entry.tag] = cycle;
   endfunction
@@ -242,6 +247,7 @@ module obe_tb;
     if (core_in_reset) begin
       if (feed_tready) fail("feed_tready high while rst_n is asserted");
       if (trig_valid) fail("trig_valid high while rst_n is asserted");
+      record_on_port = 0;
       return;
     end
     if (!init_done && feed_tready) begin
@@ -253,6 +259,8 @@ module obe_tb;
       init_done_cycle = cycle;
       init_cycles_seen = cycle - release_cycle;
     end
+    if (trig_valid && !record_on_port) record_raised_cycle = cycle - 1;
+    record_on_port = trig_valid && !trig_ready;
     if (trig_valid && trig_ready) check_record(trig_data);
     else if (trig_valid && expected_count() == 0) fail("trig_valid high with no record due");
     if (strict_rate && init_done && feed_tvalid && !feed_tready) begin
