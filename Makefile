@@ -97,3 +97,58 @@ signoff: gds-slice views-slice gds-top views-top
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ECO revision: the sources that synthesis and sign-off read, copied to
+# build/eco/tree with eco/clamp_rtl.patch and then eco/clamp_bench.patch
+# applied, and design JSONs that name the copy. A hunk that needs fuzz fails.
+ECO_TREE := build/eco/tree
+ECO_PATCHES = eco/clamp_rtl.patch $(wildcard eco/clamp_bench.patch)
+ECO_SPECS = $(shell python3 -c 'import glob, json; print(" ".join(sorted({json.load(open(name)).get("spec", "") for name in ["design.json"] + glob.glob("designs/*.json")} - {""})))')
+ECO_COPIED = $(sort $(shell find rtl tb model sim tests/cases designs -type f) design.json $(ECO_SPECS))
+ECO_DESIGNS := build/eco/obe_slice.json build/eco/aboyne_obe.json
+
+# Every path of the design that is in the copy is moved there. Flow settings
+# and constraints stay in the project.
+define eco_design_json
+import json, os, sys
+
+tree, source, target = sys.argv[1:]
+with open(os.path.join(tree, source)) as stream:
+    design = json.load(stream)
+
+def moved(path):
+    if not os.path.isfile(os.path.join(tree, path)) and not os.path.isdir(os.path.join(tree, path)):
+        sys.exit(f"{source} names {path}, which is not in {tree}")
+    return os.path.join(tree, path)
+
+for table in (design, design.get("bench", {})):
+    for key in ("files", "inc", "data"):
+        table[key] = [moved(path) for path in table.get(key, [])]
+for key in ("spec", "model"):
+    if key in design:
+        design[key] = moved(design[key])
+
+with open(target, "w") as stream:
+    json.dump(design, stream, indent=2)
+    stream.write("\n")
+endef
+export eco_design_json
+
+.PHONY: eco-tree
+eco-tree: $(ECO_DESIGNS)
+
+$(ECO_TREE).sha256: FORCE
+	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_PATCHES))
+
+$(ECO_DESIGNS) &: $(ECO_TREE).sha256
+	rm -rf $(ECO_TREE) $(ECO_DESIGNS)
+	mkdir -p $(ECO_TREE)
+	cp --parents $(ECO_COPIED) $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_TREE) -p1 --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	python3 -c "$$eco_design_json" $(ECO_TREE) designs/obe_slice.json $(word 1,$(ECO_DESIGNS))
+	python3 -c "$$eco_design_json" $(ECO_TREE) design.json $(word 2,$(ECO_DESIGNS))
+
+-include tools/eco.mk

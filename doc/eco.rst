@@ -1,0 +1,108 @@
+Aboyne-OBE ECO revision
+=======================
+
+In the ECO revision every slice clamps a level quantity that would fall below
+zero to zero, where the base revision lets it wrap. An execute that clamps also
+sets ``CLAMPED`` (``SLICE_STATUS`` bit 0), which stays set until the core reset.
+The RTL in ``rtl/`` remains the base revision. The changed revision is the base
+with ``eco/clamp_rtl.patch`` applied, and ``make eco-tree`` builds it in
+``build/eco/tree`` together with the bench's patch ``eco/clamp_bench.patch``.
+The same target writes ``build/eco/obe_slice.json`` and
+``build/eco/aboyne_obe.json``, which name the patched copy and which the ECO
+sign-off configurations (``signoff/obe_slice_eco.toml``,
+``signoff/aboyne_obe_eco.toml``) use as their design.
+
+The change
+----------
+
+The sign of the quantity sum is already there for the overflow count, so the
+accumulate selects zero for the quantity field when that sign is set. The flag
+needs to know which operations are executes. The kind travels with every
+operation into the slice, but the base netlist has none of its bits, because
+synthesis removed the registers that nothing read. The ECO revision reads the
+kind at the lookup, so those registers come back. A prefetching removal reads
+its replacement instead of its own level, so for it the sign is taken in the
+update stage from the held quantity, as the base already does for the overflow
+count.
+
+=============================== ============== ===============================================
+Register                        Status         Role
+=============================== ============== ===============================================
+``op_q[1:0]``                   new in netlist operation kind at the pin register
+``u_ingress.entry[*][1:0]``     new in netlist operation kind in the ingress queue
+``u_level_pipe.look_execute``   new            the operation in the accumulate is an execute
+``u_level_pipe.acc_clamp``      new            an execute clamped, or a prefetching execute
+                                               whose sign the update stage decides
+``u_cfg.clamped``               new            ``CLAMPED``, set by ``clamp``, cleared by reset
+``u_level_pipe.acc_result``     changed cone   bits 23 to 0 take zero when the sum is negative
+``cfg_rdata[0]``                changed cone   the ``SLICE_STATUS`` read returns the flag
+=============================== ============== ===============================================
+
+The specification expects one new flip-flop. With the two ingress entries of
+the present RTL the slice gains nine, because the kind bits have to be carried
+as well. Every register of the base keeps its name.
+
+Equivalence
+-----------
+
+``make synth-slice-eco`` synthesizes the patched slice with the base's script
+and settings into ``build/obe_slice_eco/synth``, and ``make equiv-slice-eco``
+proves that netlist against the patched RTL with the base's job script, run
+from inside the copy so that the RTL it reads is the patched one. The setup
+is the base's. A reference is elaborated from the RTL, ``scan_en`` and
+``test_mode`` are held at 0, the scan output becomes an inner wire of a copy
+of the netlist, and the register file macros are compared at their pins.
+Registers are not paired one to one, and an unknown start value of the RTL may
+take whichever value serves, so the claim is that every start state of the
+netlist behaves like some start state of the RTL on every input sequence. The
+routed netlist is proved the same way once the layout exists, with
+``SLICE_ECO_EQ_NETLIST=build/obe_slice_eco/final/obe_slice.v``. Only exit 0
+counts as a proof. A difference and a run that ends with no answer both fail.
+
+The method joins the two designs into one miter whose output must be shown to
+be constant 0, as described in "Introduction to Logic Synthesis" (section
+"AIG-Based Solutions (Verification)"). "ABC: An Industrial-Strength Academic
+Synthesis and Verification Tool" (sections "Formal Verification" and "Outcomes
+of Verification") gives the three possible outcomes, a proof, a
+counter-example and an undecided run. The last is the reason why a time-out
+here is a failure.
+
+A proof shows that the netlist does what the patched RTL does in functional
+mode, at the outputs and at the macros' pins. It does not show that the patched
+RTL meets the specification, which the bench and its clamp cases do, and it
+says nothing about scan shift, timing or glitches. It also does not show that
+the change is small. That is the job of ``make compare-slice-eco``, which sets
+the base netlist against the ECO netlist with registers paired by name and
+lists the next-state functions that differ, and of the ``[frozen]`` table of
+the ECO configuration. The comparison ends with no answer, because the new
+registers have no partner in the base, so its list is a diagnosis of the cones
+to copy and not a proof that the rest is equal. ``make equiv-slice-eco-bad``
+proves the base netlist against the patched RTL and passes only if that ends
+in a difference.
+
+Results
+-------
+
+All runs below were made on the synthesized netlists of the RTL as it stood
+when this revision was written, with ``INGRESS_DEPTH`` at 2.
+
+=========================== ========================================= =====================================
+Target                      Compared                                  Result
+=========================== ========================================= =====================================
+``equiv-slice``             base netlist, base RTL                    proved, 1,561 points, 6.4 s
+``equiv-slice-eco``         ECO netlist, patched RTL                  proved, 1,561 points, 6.8 s
+``equiv-slice-eco-bad``     base netlist, patched RTL                 difference at ``acc_result``, as
+                                                                      required
+``compare-slice-eco``       base netlist, ECO netlist, by name        24 points differ
+                                                                      (``acc_result[23:0]``), 9 registers
+                                                                      without partner, 1 point not compared
+                                                                      in full, no answer
+``synth-slice-eco``         cells against ``synth-slice``             24,700 against 24,850
+=========================== ========================================= =====================================
+
+The ECO netlist has 150 cells fewer than the base although its RTL has more
+logic. Synthesis maps the whole slice afresh, and the timing-driven mapping
+lands differently around the changed loop. That figure therefore says nothing
+about the size of the change in the layout, where only the changed cones are
+copied in. The layout's ``cells_added`` and ``cells_moved`` goals, 200 each,
+measure it there.
