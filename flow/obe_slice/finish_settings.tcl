@@ -23,6 +23,11 @@ set route_thread_count 8
 set route_top_layer M5
 set route_time_limit 3600
 
+# ECO
+# fill taken out within this many um of each new cell, in its row and the rows beside it
+set eco_fill_window 3.0
+set eco_setup_margin 0
+
 # finish
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,320 @@
+# Book slice ECO: the clamp revision's cells into the routed base database
+
+source flow/obe_slice/settings.tcl
+source flow/obe_slice/finish_settings.tcl
+source flow/common/corners.tcl
+source flow/common/sdc_copy.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+source flow/common/clock.tcl
+source flow/common/hooks.tcl
+set_thread_count $route_thread_count
+
+set eco_dir $::env(ECO_DIR)
+read_db $::env(ECO_BASE_DB)
+source $::env(ECO_PATCH_TCL)
+file mkdir $eco_dir/route
+set ::clock_tree_built 1
+read_sdc [layout_sdc $sdc $eco_dir/route/flow.sdc $scan_enable $shift_sdc_lines]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set touched [dict create]
+
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  dict set ::touched $name 1
+  return $net
+}
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the base database"
+  }
+  return $inst
+}
+
+# the base's routing guides stay, and only the nets below are routed again
+global_route -start_incremental
+
+# new cells
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [eco_net $net_name]
+  }
+  lappend added $inst
+}
+
+# pins that move to the new logic
+foreach rewire $eco_rewires {
+  lassign $rewire name pin net_name
+  set iterm [[eco_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect [eco_net $net_name]
+}
+
+# New registers take the scan twin and the clock leaf of their nearest
+# peer, and join its chain just ahead of it, so the hop into the peer stays
+# within one leaf.
+proc nearest_peer {x y peers} {
+  set best ""
+  set best_distance inf
+  foreach name $peers {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc connected_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} {
+        continue
+      }
+      lassign [$peer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set all_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend all_flops [$inst getName]
+  }
+}
+set registers {}
+foreach register $eco_registers {
+  lassign $register name master_name d_net qn_net peers
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  [$inst findITerm D] connect [eco_net $d_net]
+  [$inst findITerm QN] connect [eco_net $qn_net]
+  lappend registers [list $inst $peers]
+  lappend added $inst
+}
+# base cells that now drive nothing
+set before [llength [$block getInsts]]
+foreach name $eco_unloaded {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+  remove_unloaded $inst
+}
+set removed [expr {$before - [llength [$block getInsts]]}]
+
+# New cells start at the middle of what they connect to, twice over so that
+# cells between new cells follow.
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $added {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set centre [connected_centre $inst]
+    if {$centre ne {}} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+# New registers join the leaf and chain of their nearest peer and start
+# beside it, then the cells that hang on them follow.
+foreach pair $registers {
+  lassign $pair inst peers
+  set centre [connected_centre $inst]
+  if {$centre eq {}} {
+    set first [nearest_peer 0 0 $peers]
+    if {$first eq ""} {
+      error "eco: register [$inst getName] has no placed neighbour or peer"
+    }
+    set centre [$first getLocation]
+  }
+  set peer [nearest_peer {*}$centre $peers]
+  if {$peer eq ""} {
+    set peer [nearest_peer {*}$centre $all_flops]
+  }
+  set clock_net [[$peer findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm SE] connect [[$peer findITerm SE] getNet]
+  set chain_net [[$peer findITerm SI] getNet]
+  [$peer findITerm SI] disconnect
+  [$inst findITerm SI] connect $chain_net
+  [$peer findITerm SI] connect [[$inst findITerm QN] getNet]
+  dict set touched [$chain_net getName] 1
+  lassign [$peer getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "eco: [$inst getName] on leaf [$clock_net getName], in the chain ahead of [$peer getName]"
+}
+
+foreach inst $added {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    set centre [connected_centre $inst]
+    if {$centre ne {}} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    error "eco: [$inst getName] has no placed neighbour"
+  }
+}
+
+# Repair sizes and buffers the new logic alone: synthesis sized it for its
+# own netlist, and the base cells around it stay as they are.
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0} {
+    $inst setDoNotTouch 1
+  }
+}
+set added_names [lmap inst $added {$inst getName}]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+puts "eco before repair: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+puts "eco, new cells repaired: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
+
+repair_timing -hold -hold_margin $hold_margin
+puts "eco after repair: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+set resized 0
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {![dict exists $names_before $name]} {
+    lappend added_names $name
+  } elseif {[lsearch -exact $added_names $name] < 0 && [dict get $names_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $resized base cells took another master in repair"
+if {$resized > 0} {
+  error "eco: repair changed $resized base cells, which must stay as they are"
+}
+set added {}
+foreach name $added_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# Fill gives way around each new cell, and every other cell is locked while
+# the new ones are legalized.
+set window_x [expr {round($eco_fill_window * $dbu)}]
+set window_y [expr {round(0.27 * $dbu)}]
+set fill_removed 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach other [$block getInsts] {
+    if {![matches_any [[$other getMaster] getName] {FILLER* DECAP*}]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    if {abs($ox - $x) <= $window_x && abs($oy - $y) <= $window_y} {
+      odb::dbInst_destroy $other
+      incr fill_removed
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of every net whose pins changed are routed again.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $eco_dir/route/congestion.rpt
+detailed_route -output_drc $eco_dir/route/drc.rpt -top_routing_layer $route_top_layer {*}$route_options
+
+set report [open $eco_dir/route/drc.rpt]
+set markers [llength [lsearch -all [split [read $report] \n] "violation type*"]]
+close $report
+set summary [open $eco_dir/route/summary.txt w]
+puts $summary "cells_added [llength $added]"
+puts $summary "cells_removed $removed"
+puts $summary "fill_removed $fill_removed"
+puts $summary "nets_rerouted [dict size $touched]"
+puts $summary "router_violations $markers"
+close $summary
+puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells cleared, [dict size $touched] nets routed again, $markers router violations"
+
+write_db $eco_dir/route/obe_slice.odb
