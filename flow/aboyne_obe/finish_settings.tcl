@@ -1,7 +1,11 @@
 # Top layout settings from the clock tree to the GDS, by stage
 
-# The routed slice's views replace those written at its placement.
+# The routed slice's views replace those written at its placement. The ECO
+# revision's top names its slice's views in the environment.
 set slice_dir build/obe_slice/views
+if {[info exists ::env(TOP_SLICE_DIR)]} {
+  set slice_dir $::env(TOP_SLICE_DIR)
+}
 set macro_views [dict create obe_slice [dict create lef $slice_dir/obe_slice.lef \
   lib [dict create SS $slice_dir/obe_slice_SS.lib TT $slice_dir/obe_slice_TT.lib FF $slice_dir/obe_slice_FF.lib]]]
 
@@ -14,7 +18,10 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set hold_margin 6
+# Hold is repaired with 16 ps to spare: flat timing with
+# the slices' own trees read hold at the top's scan inputs up to 13 ps worse
+# than the top alone, since the ports count from another mean arrival.
+set hold_margin 16
 
 # The layout steps also time what the shift mode holds tighter. There the
 # resets are plain inputs with no hold budget, and their removal is checked.

@@ -331,7 +331,7 @@ proc nearest_order {flops x y} {
 # derates of both branches. Leaves are taken in stripes from west to east,
 # each chain's stripe north on its west half and back south on its east half,
 # as when the chains were stitched by location.
-proc scan_restitch_by_leaf {clock chains last_avoid} {
+proc scan_restitch_by_leaf {clock chains in_port out_port last_avoid} {
   set block [ord::get_db_block]
   set flops [scan_flops $clock]
   set flop_set [dict create]
@@ -370,7 +370,8 @@ proc scan_restitch_by_leaf {clock chains last_avoid} {
     lappend centres [list $name [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] [llength $members]]
   }
 
-  # stripes of leaves, as many as chains, by flop count
+  # Stripes of leaves from west to east, one for each chain, by flop count.
+  # A chain is its stripe, so each chain begins and ends near the south edge.
   set centres [lsort -integer -index 1 $centres]
   set count [llength $flops]
   set chain_count [llength $chains]
@@ -389,22 +390,31 @@ proc scan_restitch_by_leaf {clock chains last_avoid} {
   }
   lappend stripes $stripe
 
-  # one sequence: stripe by stripe, leaves up the west half and down the east
-  set sequence {}
-  foreach stripe $stripes {
+  # Leaves run up the west half of the stripe and down the east half, each
+  # taken from the flop nearest the one before, the first from the scan input.
+  set orders {}
+  foreach stripe $stripes chain $chains {
     set half [expr {[llength $stripe] / 2}]
     set west [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    set x 0
-    set y 0
-    if {[llength $sequence] > 0} {
-      lassign [[lindex $sequence end] getLocation] x y
-    }
+    set pin [[lindex [[[ord::get_db_block] findBTerm ${in_port}\[$chain\]] getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set order {}
     foreach centre [concat $west $east] {
       set members [nearest_order [dict get $leaves [lindex $centre 0]] $x $y]
-      set sequence [concat $sequence $members]
+      set order [concat $order $members]
       lassign [[lindex $members end] getLocation] x y
     }
+
+    # The last leaf ends on its flop nearest the scan output, so that the
+    # chain leaves the block by a short wire.
+    set pin [[lindex [[[ord::get_db_block] findBTerm ${out_port}\[$chain\]] getBPins] 0] getBBox]
+    set out_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set out_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set tail [lindex [nearest_order $members $out_x $out_y] 0]
+    set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
+    lappend orders $order
   }
 
   # Every SI comes off its net.
@@ -414,12 +424,8 @@ proc scan_restitch_by_leaf {clock chains last_avoid} {
   foreach chain $chains {
     [[$block findInst scan_out_buffer_$chain] findITerm A] disconnect
   }
-  # new chains, cut from the sequence at equal counts
-  set start 0
-  foreach chain $chains head $heads position [lsearch -all $chains *] {
-    set end [expr {($position + 1) * $count / $chain_count}]
-    set order [lrange $sequence $start [expr {$end - 1}]]
-    set start $end
+  # new chains
+  foreach chain $chains head $heads order $orders {
     set last [expr {[llength $order] - 1}]
     while {$last >= 0 && [matches_any [[lindex $order $last] getName] $last_avoid]} {
       incr last -1
@@ -441,7 +447,7 @@ proc scan_restitch_by_leaf {clock chains last_avoid} {
     lassign [[lindex $order end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "scan: chain $chain on $clock restitched by clock leaf, [llength $order] flops"
+    puts "scan: chain $chain on $clock, [llength $order] flops, first [[lindex $order 0] getName], last [[lindex $order end] getName]"
   }
 
   # Buffers of the old chains that now drive nothing go.

@@ -45,7 +45,7 @@ puts "tree only: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [s
 # leaves miss hold at FF, so each leaf's flops now follow each other.
 foreach {clock chains} $scan_chain_clocks {
   scan_hop_report $clock $chains $hold_margin
-  scan_restitch_by_leaf $clock $chains $scan_last_avoid
+  scan_restitch_by_leaf $clock $chains $scan_port_in $scan_port_out $scan_last_avoid
 }
 estimate_parasitics -placement
 foreach {clock chains} $scan_chain_clocks {
