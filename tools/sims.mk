@@ -29,8 +29,11 @@ $(SIMS_CELLS): $(KIT_CELL_FILES)
 
 SCAN_SLICE_NETLIST ?= build/obe_slice/final/obe_slice.v
 SCAN_TOP_NETLIST ?= build/aboyne_obe/final/aboyne_obe.v
-SLICE_STITCH_LOG ?= build/obe_slice/stitch/run.log
-TOP_STITCH_LOG ?= build/aboyne_obe/stitch/run.log
+# The chains are stitched after placement and stitched again by clock leaf
+# once the tree stands, so a netlist from the tree on is held to that record.
+scan_log = $(if $(findstring /stitch/,$(1)),$(dir $(1))run.log,$(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(1)))))/cts/run.log)
+SLICE_STITCH_LOG ?= $(call scan_log,$(SCAN_SLICE_NETLIST))
+TOP_STITCH_LOG ?= $(call scan_log,$(SCAN_TOP_NETLIST))
 SCAN_SLICE_RECORDS = .=$(SLICE_STITCH_LOG)
 SCAN_TOP_RECORDS = .=$(TOP_STITCH_LOG) 'u_slice*=$(SLICE_STITCH_LOG)'
 
