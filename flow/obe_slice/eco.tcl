@@ -317,4 +317,16 @@ puts $summary "router_violations $markers"
 close $summary
 puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells cleared, [dict size $touched] nets routed again, $markers router violations"
 
+# the chains as they now stand, for the scan shift check
+foreach {clock chains} $scan_chain_clocks {
+  set flop_set [dict create]
+  foreach inst [scan_flops $clock] {
+    dict set flop_set [$inst getName] 1
+  }
+  foreach chain $chains {
+    set flops [lindex [scan_chain_trace $chain $flop_set] 0]
+    puts "scan: chain $chain on $clock, [llength $flops] flops, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+  }
+}
+
 write_db $eco_dir/route/obe_slice.odb
