@@ -164,3 +164,17 @@ $(ECO_TOP_LAYOUT)/views/aboyne_obe.lef: $(ECO_TOP_LAYOUT)/views/aboyne_obe_SS.li
 
 eco-top: $(ECO_TOP_LAYOUT)/final/aboyne_obe.gds $(ECO_TOP_VIEWS)
 eco-views: $(ECO_SLICE_VIEWS) $(ECO_TOP_VIEWS)
+
+# The clamp's cost in the routed ECO against the reserve that the routed base
+# kept: the drop in worst slack into the accumulate result registers from the
+# base to the ECO layout must be within the base's slack there.
+ECO_CLAMP := $(ECO_SLICE_LAYOUT)/clamp
+
+.PHONY: check-clamp-eco
+check-clamp-eco: $(ECO_SLICE_LAYOUT)/views/obe_slice_SS.lib
+	mkdir -p $(CLAMP_TRIAL) $(ECO_CLAMP)
+	$(call CLAMP_TIMING,routed,)
+	CLAMP_OUT=$(ECO_CLAMP)/routed SLICE_BUILD_DIR=$(ECO_SLICE_LAYOUT) laypnr -exit -no_splash -threads 4 \
+		flow/obe_slice/clamp_trial.tcl > $(ECO_CLAMP)/routed.log 2>&1 || { tail -20 $(ECO_CLAMP)/routed.log; exit 1; }
+	python3 checks/clamp_reserve.py $(CLAMP_TRIAL)/routed/acc_result.txt $(ECO_CLAMP)/routed/acc_result.txt \
+		$(CLAMP_TRIAL)/routed/acc_result.txt
