@@ -80,8 +80,9 @@ except = [
   "u_level_pipe.look_execute*", "u_level_pipe.acc_clamp*", "u_cfg.clamped*",
   "op_q[0]*", "op_q[1]*",
   "u_ingress.entry[0][0]*", "u_ingress.entry[0][1]*", "u_ingress.entry[1][0]*", "u_ingress.entry[1][1]*",
+  "_27569_",
 ]
-reason = "The clamp adds the CLAMPED flag and its set logic. The operation kind, whose bits the base synthesis dropped as unread, is now carried from the pin register through the ingress queue to the accumulate. The gates of the changed acc_result[23:0] and cfg_rdata[0] cones are placed anew beside the accumulate registers."
+reason = "The clamp adds the CLAMPED flag and its set logic. The operation kind, whose bits the base synthesis dropped as unread, is now carried from the pin register through the ingress queue to the accumulate. The new gates of the changed acc_result[23:0] and cfg_rdata[0] cones are placed beside the cells they join, and _27569_, the base gate that drove cfg_rdata[0], drives nothing once the new cone takes its place and is removed."
 
 # size of the change in each slice
 [[goal]]

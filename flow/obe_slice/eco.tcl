@@ -45,6 +45,16 @@ proc eco_inst {name} {
   return $inst
 }
 
+# Fill goes first, so that repair and legalization see the free sites, and
+# the final stage fills again.
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[matches_any [[$inst getMaster] getName] {FILLER* DECAP*}]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+
 # the base's routing guides stay, and only the nets below are routed again
 global_route -start_incremental
 
@@ -123,9 +133,13 @@ proc connected_centre {inst} {
 }
 
 set all_flops {}
+set free_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lappend all_flops [$inst getName]
+    if {[string match clknet_leaf_*_[lindex $scan_chain_clocks 0] [[[$inst findITerm CLK] getNet] getName]]} {
+      lappend free_flops [$inst getName]
+    }
   }
 }
 set registers {}
@@ -180,6 +194,11 @@ foreach pair $registers {
     }
     set centre [$first getLocation]
   }
+  # A pin register stays at its pin, on the nearest leaf of the free clock.
+  set pin_register [expr {[llength [[[$inst findITerm D] getNet] getBTerms]] > 0}]
+  if {$pin_register} {
+    set peers $free_flops
+  }
   set peer [nearest_peer {*}$centre $peers]
   if {$peer eq ""} {
     set peer [nearest_peer {*}$centre $all_flops]
@@ -192,8 +211,12 @@ foreach pair $registers {
   [$inst findITerm SI] connect $chain_net
   [$peer findITerm SI] connect [[$inst findITerm QN] getNet]
   dict set touched [$chain_net getName] 1
-  lassign [$peer getLocation] x y
-  $inst setLocation $x $y
+  if {$pin_register} {
+    $inst setLocation {*}$centre
+  } else {
+    lassign [$peer getLocation] x y
+    $inst setLocation $x $y
+  }
   $inst setPlacementStatus PLACED
   puts "eco: [$inst getName] on leaf [$clock_net getName], in the chain ahead of [$peer getName]"
 }
@@ -263,24 +286,7 @@ foreach inst $added {
   }
 }
 
-# Fill gives way around each new cell, and every other cell is locked while
-# the new ones are legalized.
-set window_x [expr {round($eco_fill_window * $dbu)}]
-set window_y [expr {round(0.27 * $dbu)}]
-set fill_removed 0
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  foreach other [$block getInsts] {
-    if {![matches_any [[$other getMaster] getName] {FILLER* DECAP*}]} {
-      continue
-    }
-    lassign [$other getLocation] ox oy
-    if {abs($ox - $x) <= $window_x && abs($oy - $y) <= $window_y} {
-      odb::dbInst_destroy $other
-      incr fill_removed
-    }
-  }
-}
+# Every other cell is locked while the new ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
@@ -315,7 +321,7 @@ puts $summary "fill_removed $fill_removed"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "router_violations $markers"
 close $summary
-puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells cleared, [dict size $touched] nets routed again, $markers router violations"
+puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells taken out, [dict size $touched] nets routed again, $markers router violations"
 
 # the chains as they now stand, for the scan shift check
 foreach {clock chains} $scan_chain_clocks {

@@ -613,8 +613,20 @@ class Leaves:
         self.values = {}
 
     def value(self, key):
+        """Half the patterns are uniform, a quarter sparse and a quarter dense.
+
+        Sparse and dense patterns reach the corners that uniform ones miss,
+        such as a sum of exactly zero, where a sign and a "not positive" flag
+        part."""
         if key not in self.values:
-            self.values[key] = random.Random("%s/%s" % (self.seed, key)).getrandbits(self.patterns)
+            source = random.Random("%s/%s" % (self.seed, key))
+            words = [source.getrandbits(self.patterns) for _ in range(9)]
+            sparse = words[1] & words[2] & words[3] & words[4]
+            dense = words[5] | words[6] | words[7] | words[8]
+            half = (1 << (self.patterns // 2)) - 1
+            three_quarters = (1 << (3 * self.patterns // 4)) - 1
+            full = (1 << self.patterns) - 1
+            self.values[key] = (words[0] & half) | (sparse & three_quarters & ~half) | (dense & full & ~three_quarters)
         return self.values[key]
 
 
@@ -632,6 +644,10 @@ class Patcher:
         self.port_rewires = []
         self.registers = []
         self.built = {}
+        # Cones named by --exact are copied gate for gate, with no cut point
+        # that simulation alone vouches for.
+        self.built_exact = {}
+        self.exact_left = 0
         self.depth = {}
         self.inverted = {}
         self.cut_points = 0
@@ -674,9 +690,17 @@ class Patcher:
         self.cells.append({"name": name, "master": master, "pins": pins, "from": origin})
         return name
 
+    @property
+    def exact(self):
+        return self.exact_left > 0
+
+    def cache(self):
+        return self.built_exact if self.exact else self.built
+
     def rebuild(self, net):
-        if net in self.built:
-            return self.built[net]
+        cache = self.cache()
+        if net in cache:
+            return cache[net]
         value = self.eco.sig[net]
         source = self.eco.driver.get(net)
         cell = source[0] if source else None
@@ -685,11 +709,11 @@ class Patcher:
                                 and self.eco.master(cell).constant is not None):
             result = self.constant(1 if value else 0, cell)
             self.depth[result] = 0
-        elif self.weighty(value) and value in self.table:
+        elif not self.exact and self.weighty(value) and value in self.table:
             result = self.table[value]
             self.cut_points += 1
             self.depth[result] = 0
-        elif self.weighty(value) and value ^ self.mask in self.table:
+        elif not self.exact and self.weighty(value) and value ^ self.mask in self.table:
             result = self.invert(self.table[value ^ self.mask])
             self.cut_points += 1
             self.complements += 1
@@ -701,7 +725,7 @@ class Patcher:
             result = self.copy(cell, net)
         else:
             result = self.leaf(net, source)
-        self.built[net] = result
+        cache[net] = result
         return result
 
     def weighty(self, value):
@@ -727,21 +751,24 @@ class Patcher:
     def copy(self, cell, net):
         master = self.eco.master(cell)
         pins = {}
+        exact = self.exact
+        self.exact_left -= 1
         for pin in master.inputs:
             pins[pin] = self.rebuild(cell.pins[pin])
+        self.exact_left += 1
         level = 1 + max((self.depth.get(pins[p], 0) for p in master.inputs), default=0)
         for pin in master.outputs:
             if pin in cell.pins:
                 output = self.new_net()
                 pins[pin] = output
-                self.built[cell.pins[pin]] = output
+                (self.built_exact if exact else self.built)[cell.pins[pin]] = output
                 self.depth[output] = level
         self.new_cell(cell.master, pins, cell.name)
         for pin in master.outputs:
             value = self.eco.sig.get(cell.pins.get(pin))
-            if pin in cell.pins and self.weighty(value) and value not in self.table:
+            if pin in cell.pins and self.weighty(value) and value not in self.table and not exact:
                 self.table[value] = pins[pin]
-        return self.built[net]
+        return (self.built_exact if exact else self.built)[net]
 
     def leaf(self, net, source):
         """An ECO leaf that no base net matches: a port or boundary pin that the base leaves open."""
@@ -938,7 +965,13 @@ class Patcher:
                 continue
             if kind == "reg":
                 cell = self.eco.flops[rest]
+                if any(re.fullmatch(pattern, rest) for pattern in self.options.exact):
+                    self.exact_left = self.options.exact_depth
+                    for register in self.registers:
+                        for pin, output in register["outputs"].items():
+                            self.built_exact[self.eco.flops[register["name"]].pins[pin]] = output
                 net = self.rebuild(cell.pins["D"])
+                self.exact_left = 0
                 if rest in added:
                     cones.append((len(self.cells) - before, self.depth.get(net, 0), key))
                     continue
@@ -986,7 +1019,7 @@ class Patcher:
             raise InputError("register %s: no scan twin for %s" % (register["name"], cell.master))
         edge, drive, suffix = match.groups()
         twin = "SDF%sx%s_%s" % (edge, drive, suffix)
-        data = self.built[cell.pins["D"]]
+        data = self.built_exact.get(cell.pins["D"]) or self.built[cell.pins["D"]]
         entry = {"master": twin, "d": data, "clock": self.clock_source(cell), "clock_peers": self.clock_peers(cell)}
         if "QN" in master.outputs:
             entry["qn"] = register["outputs"].get("QN")
@@ -1216,6 +1249,10 @@ def main():
                         help="gate an old next state with a two-input AND, never widen the signal's own cell")
     parser.add_argument("--copy-cones", dest="gate_endpoints", action="store_false",
                         help="copy every changed cone, never gate a register's old next state")
+    parser.add_argument("--exact", action="append", default=[],
+                        help="regular expression of registers whose cones are copied gate for gate, --exact-depth levels deep")
+    parser.add_argument("--exact-depth", type=int, default=4,
+                        help="levels of logic behind an --exact register that are copied with no cut point")
     options = parser.parse_args()
     options.ignore_port = options.ignore_port or [r"scan_out(\[\d+\])?"]
     try:

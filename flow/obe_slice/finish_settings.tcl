@@ -24,8 +24,6 @@ set route_top_layer M5
 set route_time_limit 3600
 
 # ECO
-# fill taken out within this many um of each new cell, in its row and the rows beside it
-set eco_fill_window 3.0
 set eco_setup_margin 0
 
 # finish
