@@ -106,11 +106,16 @@ ECO_TOP_VIEWS = $(ECO_TOP_LAYOUT)/views/aboyne_obe.lef $(foreach corner,SS TT FF
 
 .PHONY: eco-patch eco-slice eco-top eco-views
 
+# The flag's set logic is copied five levels deep before any cut point: a cut
+# point there that random simulation had matched was refuted by the
+# equivalence check of the routed ECO (a term that is rarely 0 was missing).
+ECO_PATCH_OPTIONS = --exact 'u_cfg\.clamped.*' --exact-depth 5
+
 $(ECO_SLICE_LAYOUT)/eco/inputs.sum: $(SLICE_LAYOUT)/final/obe_slice.v $(ECO_SLICE_SYNTH)/obe_slice.v \
-		flow/obe_slice/eco_patch.py flow/obe_slice/eco_patch_tcl.py FORCE
+		flow/obe_slice/eco_patch.py flow/obe_slice/eco_patch_tcl.py tools/eco.mk FORCE
 	$(STAMP)
 $(ECO_SLICE_LAYOUT)/eco/patch.tcl: $(ECO_SLICE_LAYOUT)/eco/inputs.sum
-	python3 flow/obe_slice/eco_patch.py --base $(SLICE_LAYOUT)/final/obe_slice.v --eco $(ECO_SLICE_SYNTH)/obe_slice.v \
+	python3 flow/obe_slice/eco_patch.py --base $(SLICE_LAYOUT)/final/obe_slice.v --eco $(ECO_SLICE_SYNTH)/obe_slice.v $(ECO_PATCH_OPTIONS) \
 		--out $(@D)/patch.json > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
 	tail -n 12 $(@D)/patch.log
 	python3 flow/obe_slice/eco_patch_tcl.py $(@D)/patch.json $@
