@@ -33,7 +33,8 @@ def main():
     base, trial, routed = (endpoints(path) for path in sys.argv[1:])
     delay = min(base.values()) - min(trial.values())
     reserve = min(routed.values())
-    verdict = "pass" if reserve >= max(delay, 0.0) else "FAIL"
+    # A trial loop faster than the base's measures synthesis, not the clamp.
+    verdict = "pass" if delay >= 0.0 and reserve >= delay else "FAIL"
     print(f"clamp reserve: clamp adds {delay:.1f} ps to the loop "
           f"(worst slack {min(base.values()):.1f} ps in the base netlist, "
           f"{min(trial.values()):.1f} ps with the clamp); routed worst slack "
