@@ -205,3 +205,76 @@ Nothing was run for it.
        sign-off run, drawn at its supply landings, and fails if that run is
        missing.
      - the top's IR run
+
+ECO revision review
+-------------------
+
+The clamp revision was read as built: the RTL and bench patches, the netlist
+patch, the database stage and both ECO sign-off configurations. The
+specification's example, a prefetching removal that clamps, a clamped result
+forwarded to the next operation on its level, a modify below zero, an execute
+below zero that empties its level, ``CLAMPED`` through each reset and in the
+first read after it, and ``OVERFLOW_COUNT`` for clamped operations were worked
+by hand through the patched RTL and the model. They behave as the
+specification's ECO revision section states. The new flops join leaves of the
+ungated core clock, as in the RTL, and the chains stay whole with one more
+inversion for each new flop. ``[frozen]`` leaves fill out of its placement
+count. The three faults below were found. The slack figures are estimates,
+because the loop starts at a macro with a typical view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The database stage puts the new pin registers ``op_q[1:0]`` beside
+       their register-graph peer in the ingress queue, about 100 um from their
+       west-edge pins, with no input buffer. The ECO slice's SS view then
+       gives ``op_data[1:0]`` 27.8 fF each, against 0.77 fF for
+       ``op_data[2]``. The top was built against a view in which these pins
+       load nothing, so each is driven by an ``INVx1``. A timing session of
+       the top's routed database with the ECO slice's SS view (run for this
+       review only) shows 353 to 374 ps of slew at all eight pins, against
+       their limit of 178 to 184 ps and the inverters' 320 ps. The frozen top
+       can't be buffered.
+     - major
+     - The ECO places ``op_q[1:0]`` among the other pin registers and adds an
+       input buffer beside each pin, as the base has for ``op_data[2]``, so
+       that the pins keep the specification's port budget of a buffer and
+       about 20 um of wire before the first register.
+     - sign-off of ``aboyne_obe_eco`` (electrical), not run yet
+   * - E2
+     - ``make check-clamp-reserve`` takes the clamp's delay as the drop in
+       worst accumulate slack from the base netlist to a separately
+       synthesized trial. It measured -34.2 ps (134.5 ps base, 168.7 ps
+       trial), so it passed on the routed base's 27.9 ps. In the layout the
+       netlist patch gates every quantity bit behind its sum with a
+       ``NAND2`` and an ``AOI21`` (31 ps on ``acc_result[19]``). The routed
+       ECO slice of ``make eco-slice`` ends at -16.5 ps on
+       ``acc_result[19]`` (47.7 ps in the base), with at least 20 quantity
+       bits negative and -192.6 ps in all. ``acc_clamp``, which the check
+       does not time, was the worst endpoint after the stage's repair
+       (-17.8 ps).
+     - major
+     - A negative trial figure fails the check. The reserve is taken from the
+       routed ECO (44 ps from the figures above), with ``acc_clamp`` among
+       the endpoints, and the base is closed with that slack at the
+       accumulate. Otherwise the ECO stage can swap the LVT carry cells of
+       the loop to SLVT in place, which ``[frozen]`` placement allows.
+     - ``make check-clamp-eco``, sign-off of ``obe_slice_eco`` (slack)
+   * - E3
+     - The ECO stage repairs timing while every fill cell is still placed.
+       The repair finds 743 to 859 sites short and leaves its cells
+       unlegalized. Fill is then cleared only 3 um to either side and
+       one row up and down of each new cell, and legalization moves 30 cells
+       over 12 rows (``eco_51``, the gate of ``acc_result[21]``, by 14.1 um).
+       No repair follows that move.
+     - minor
+     - The stage removes all fill before it places the new cells (the final
+       stage fills again), legalizes, repairs and legalizes again.
+     - the ECO stage's log, sign-off of ``obe_slice_eco`` (slack)

@@ -322,20 +322,21 @@ so a new netlist changes only the first two rows.
 =================================== ========= ============ =====================
 Level                               Estimate  Synthesized  Run
 =================================== ========= ============ =====================
-``obe_slice``                       24,000    24,904       fourth whole sign-off
-``aboyne_obe``, own logic           16,000    9,810        fourth whole sign-off
-unique, one slice and the top       40,000    34,714       sum
-whole block, four slices and top    112,000   109,426      sum
+``obe_slice``                       24,000    24,850       fifth whole sign-off
+``aboyne_obe``, own logic           16,000    9,810        fifth whole sign-off
+unique, one slice and the top       40,000    34,660       sum
+whole block, four slices and top    112,000   109,210      sum
 =================================== ========= ============ =====================
 
-The slice is 3.8% over its estimate and the top 39% under it. We therefore
+The slice is 3.5% over its estimate and the top 39% under it. We therefore
 correct the top's planned size to 10,000 cells, which plans the block at
 106,000 cells in all and 34,000 unique. The sign-off ceilings were set at
 twice the first estimates (48,000 and 32,000 cells) and are kept. The first
 synthesis, on the RTL before the freeze, gave the top 9,592 cells (run record
 "First synthesis"). Layout then adds taps, the clock tree, buffers and hold
-repair, and the routed netlists of the third whole sign-off runs hold 34,448
-cells in the slice and 19,686 in the top.
+repair, and the routed layouts of the fifth whole sign-off runs hold 28,045
+placed cells in the slice and 20,605 in the top, 132,785 in the block
+(run record "Scan hold repair by clock leaf").
 
 The slice is heavy in flip-flops, and we count them to check the area.
 
@@ -352,7 +353,9 @@ total                                                   about 10,500
 
 A list entry is 39 bits: tick (7), quantity (24) and count (8). The count
 state of each level comes from the second review's case 1 and was not in the
-planned sizes. The first synthesis counts 8,691 flip-flops in the slice,
+planned sizes. The slice synthesized for the fifth whole sign-off runs has
+8,588 flip-flops, after the ingress queue went from four entries to two
+(run record "Ingress queue depth"). The first synthesis counted 8,691,
 fewer than planned because the sorted lists have no reserve. The slice
 document gives them by unit (Size and timing).
 
@@ -363,69 +366,59 @@ The top keeps no book state. The order table's entries are in its four
 macros, and the thresholds, conditions and overflow counters are in the
 slices. The top holds queues, boundary and pipeline registers, and the
 multiplexers in front of them. The table below splits the synthesized
-netlist of the fourth whole sign-off run by unit. Registers and clock gates
-are counted by instance name. Every other cell is counted with the unit
-whose registers, macro pins or ports it feeds, and a cell that feeds
-several units is shared between them, so that column is approximate.
+netlist of the fifth whole sign-off runs by unit, counting registers and
+clock gates by instance name (``build/aboyne_obe/synth/registers.tsv``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 10 10 10
+   :widths: 20 60 10 10
 
    * - Unit
      - Registers hold
      - Registers
      - Clock gates
-     - Cells
    * - parser
      - the feed word's 117 used bits, the skid and issue registers (67 bits
        each), bank busy and the range counter
      - 299
      - 1
-     - about 800
    * - order table control
      - the issued message at read and at entry (65 bits each), the entry read
        (39), the operation (53), the write-back, two error counters and the
        initialization address
      - 357
      - 0
-     - about 1,660
    * - dispatcher
      - four queues of eight 53-bit operations and four link registers
      - 1,957
      - 36
-     - about 3,600
    * - trigger merge
      - four boundary registers and four buffers of four 62-bit records, the
        round robin, and the 64-bit output and skid registers
      - 1,408
      - 16
-     - about 2,920
    * - register port
      - the front's held words and read data, three synchronizers, the
        slices' answers (4 x 33 bits) and the core's access registers
      - 302
      - 0
-     - about 820
    * - resets and ports
      - two reset synchronizers, with eight port buffers and a tie cell
      - 4
      - 0
-     - 16
    * - whole top
      -
      - 4,327
      - 53
-     - 9,810
 
-The dispatcher and the merge make up two thirds of the top. Their queues
+The dispatcher and the merge hold most of the top's registers. Their queues
 and buffers alone are 2,688 flip-flops (4 x 8 x 53 and 4 x 4 x 62), and each
 entry brings its write enable and its share of a read multiplexer. The
 merge's four buffers are the four records that its stop rule must absorb
 (Backpressure). The dispatcher's queues have eight entries where five would
 meet the rule, so that a short stop of one slice does not hold the parser at
-once. The parser, the table control and the register port take about 3,300
-cells together, because they register, check and forward words. Beyond the
+once. The parser, the table control and the register port register, check
+and forward words. Beyond the
 table's two 25-bit quantity sums and three 32-bit error counters, the top
 has no wide arithmetic, and it has no search, sorted list or compare tree,
 which is where most of a slice's cells go.
@@ -523,7 +516,7 @@ The first outline is therefore about 440 by 220 um (aspect 2.0). The macros
 and slices cover 4 x 3,387 + 4 x 12,350 = 62,950 um2 of 96,800 um2, and the
 top's own cells (about 10,000 at 0.15 um2, 1,500 um2) leave the rest of the
 area mostly to wiring. After routing, with the clock tree, buffers and hold
-repair, they cover 3,021 um2 (fourth whole sign-off run). Each table pair faces its pins into a channel of about
+repair, they cover 3,095 um2 (fifth whole sign-off run). Each table pair faces its pins into a channel of about
 14 um, where the two banks' read, write and forming logic is placed, and the
 south strip carries the clock trunk, the reset synchronizers and the register
 port. If the slices grow wider, the outline grows by twice that amount. The
@@ -960,20 +953,25 @@ and leaves the flag as it was. The last delete empties the level.
 
 The change lands on the accumulate loop beside the macros, in every slice. The
 sign of the quantity sum is already computed for the overflow count, so the
-clamp is an extra term in the zero-level selection, the flag's set logic and
-one flip-flop, and the status read takes the flag instead of a constant. We
-expect some 50 cells, within the limit of 200 added or moved cells a slice.
-The flag's flip-flop joins an existing clock leaf and an existing scan chain.
-The macros, the clock tree and the placement outside the change stay frozen.
-The base floorplan leaves room for the change beside the accumulate registers
-(the middle band's 40 um2).
+clamp is an extra term in the zero-level selection and the flag's set logic,
+and the status read takes the flag instead of a constant. The flag must know
+which operations are executes, and the base netlist carries no bit of the
+operation kind, because synthesis drops the registers that nothing reads. The
+changed revision therefore gains nine flip-flops in each slice: the kind at
+the pin register (2) and in the two ingress entries (4), the execute bit at
+lookup and at accumulate, and the flag. Each joins an existing clock leaf and
+an existing scan chain. The ECO stage adds 131 cells in each slice, with the
+buffers of its own repair, within the limit of 200 added or moved cells, and
+moves none (run record "ECO revision"). The macros, the clock tree and the
+placement outside the change stay frozen. The base floorplan leaves room for
+the change beside the accumulate registers (the middle band's 40 um2).
 
 The base revision must also reserve time for the clamp in the one-cycle loop.
-At base sign-off the worst setup slack into every accumulate result register,
-at SS in func, must be at least the clamp's added delay. That delay is
-measured on a trial netlist of the changed revision with the same loop, and
-the figure is pending that measurement. We expect a few tens of picoseconds,
-because the sign bit is the last bit of the sum to settle. Until the figure is
-measured, the check of the accumulate endpoints has no limit to test against
-and fails. The changed revision has its own sign-off configuration with the
-same limits and a table of the frozen objects.
+The reserve was first taken from a trial netlist of the changed loop, which
+synthesis maps afresh, and a synthesized loop and a routed one differ by more
+than the clamp costs. The routed ECO measures it instead: the clamp adds the
+drop in worst setup slack into the accumulate result registers, at SS in func,
+from the base layout to the ECO layout, and the base must keep at least that
+much there (``make check-clamp-eco``). The changed revision has its own
+sign-off configuration with the same limits and a table of the frozen
+objects.
