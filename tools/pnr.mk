@@ -245,6 +245,7 @@ TOP_VIEWS = $(TOP_LAYOUT)/views/aboyne_obe.lef $(foreach corner,SS TT FF,$(TOP_L
 # constraints, with a manifest of checksums
 HANDOFF = build/handoff
 HANDOFF_FILES = $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_LAYOUT)/final/aboyne_obe.def $(TOP_LAYOUT)/final/aboyne_obe.v \
+	$(TOP_LAYOUT)/final/aboyne_obe.odb $(SLICE_LAYOUT)/final/obe_slice.odb \
 	$(TOP_VIEWS) $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/aboyne_obe_$(corner).spef) \
 	$(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_LAYOUT)/final/obe_slice.def $(SLICE_LAYOUT)/final/obe_slice.v \
 	$(SLICE_ROUTED_VIEWS) $(foreach corner,SS TT FF,$(SLICE_LAYOUT)/views/obe_slice_$(corner).spef) \
@@ -255,7 +256,11 @@ views-top: $(TOP_VIEWS)
 handoff: $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_VIEWS) $(SLICE_ROUTED_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST.sha256
+	mkdir -p $(HANDOFF)/reports
+	for level in obe_slice aboyne_obe; do \
+	  test -f build/signoff_full/$$level/report.json || { echo "handoff: no whole sign-off report of $$level"; exit 1; }; \
+	  cp build/signoff_full/$$level/report.json $(HANDOFF)/reports/$$level.json; done
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) reports/*.json > MANIFEST.sha256
 	git rev-parse HEAD > $(HANDOFF)/COMMIT
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
