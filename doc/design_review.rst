@@ -206,6 +206,91 @@ Nothing was run for it.
        missing.
      - the top's IR run
 
+Closure findings
+----------------
+
+The runs that brought the frozen base to sign-off found these faults in the
+plan and the flow. Each was settled by a run or a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The chains were stitched by location before the tree. Of the slice's
+       8,584 hops, 7,378 crossed clock leaves and 5,824 of those missed the
+       10 ps hold margin at FF, while every hop within a leaf met it. The
+       slice carried 7,016 hold buffers, the top 6,288.
+     - serious
+     - The clock tree stage stitches the chains again by leaf, each chain
+       within its stripe from its scan input to its scan output. Hold
+       buffers fall to 821 in the slice and 4,367 in the top.
+     - run records "Scan hold repair by clock leaf" and "Fifth whole
+       sign-off runs", ``make check-scan-slice``, ``make check-scan-top``
+   * - C2
+     - Flat timing extracts each level alone. The top routed about
+       17,500 um of signal wire on M6 over the slices, one layer above their
+       M5, with no coupling in either extraction.
+     - serious
+     - The top's global route obstructs M6 over every slice. The top's
+       M7 over the slices (5,556 um) stays outside flat timing.
+     - run record "Top wires over the slices",
+       ``make check-wires-over-slices``
+   * - C3
+     - The top read flat hold at its scan inputs 13 ps worse than the top
+       alone (-4.7 ps at FF), because port budgets count from the mean
+       arrival of another set of registers.
+     - minor
+     - The top repairs hold with 16 ps to spare. 787 hops within a top leaf
+       take buffers that a margin at the scan inputs alone would spare.
+     - ``make check-flat-timing``
+   * - C4
+     - The bench counted latency one edge after the edge that raises
+       ``trig_valid`` (17 cycles, against the interface's 16).
+     - minor
+     - The bench keeps the raising edge.
+     - ``+test=latency`` in the bench
+   * - C5
+     - The plan sized the top at 16,000 cells. Synthesis gives 9,810, and
+       the block 109,210 with four slices.
+     - minor
+     - The specification's size section corrects the plan to 10,000 by
+       unit. Nothing was padded or cut.
+     - the specification's Sizes and outline section
+   * - C6
+     - The register files' clock buffers are fed one level above the
+       nearest leaf, and that level lies at different depths of the tree.
+       Flat clock skew with their pins is 139.4 ps at SS, over the limit of
+       100 ps, while sign-off's skew over registers passes.
+     - serious
+     - Open: the feed net is to be chosen by arrival time.
+     - ``make check-clock-flat``, ``signoff/pending``
+   * - C7
+     - The clamp's reserve was taken from a trial netlist of the changed
+       loop. Synthesis maps it afresh, and on the frozen netlist the trial
+       was 34.2 ps faster than the base, so any routed slack passed.
+     - serious
+     - The check fails on a trial faster than the base, and the routed ECO
+       measures the clamp against the base's routed slack.
+     - ``make check-clamp-reserve``, ``make check-clamp-eco``
+   * - C8
+     - The ECO's netlist patch matched a net of the flag's set logic to a
+       base net on random patterns alone. A term that is rarely 0 was
+       missing, and the routed ECO set ``CLAMPED`` on an exact removal of a
+       full list's best level (gate-level runs ``limits`` and
+       ``sequences``, and the equivalence check with the ECO netlist).
+     - serious
+     - The set logic is copied gate for gate five levels deep, patterns
+       include sparse and dense ones, and the routed netlist is proved
+       equal to the ECO netlist.
+     - sign-off of ``obe_slice_eco`` (equiv, gatesim, rtl),
+       ``make equiv-slice-eco``
+
 ECO revision review
 -------------------
 

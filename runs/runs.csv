@@ -27,3 +27,10 @@ slice-route-3,obe_slice,detailed route,17.3,0.0,8.1,681,0,13207,61.7,34448,runs/
 slice-signoff-3,obe_slice,whole sign-off,21.30,not given,1.46,not run,0,13207,61.7,34448,runs/signoff_3.rst
 top-route-4,aboyne_obe,detailed route,37.5,0.0,6.4,0,0,101181,not given,19686,runs/signoff_3.rst
 top-signoff-3,aboyne_obe,whole sign-off,49.71,not given,6.54,not run,0,101181,not given,19686,runs/signoff_3.rst
+slice-scan-by-location,obe_slice,detailed route (chains by location),26.8,0.0,7.3,712,0,13207,61.0,34227,runs/scan_hold.rst
+top-scan-by-location,aboyne_obe,detailed route (chains by location),37.7,0.0,5.9,0,0,101181,71.1,22438,runs/scan_hold.rst
+top-no-m6-keepout,aboyne_obe,detailed route (no M6 keep-out over the slices),56.3,0.0,5.6,0,0,101181,70.8,19187,runs/coupling.rst
+slice-route-5,obe_slice,detailed route,8.6,0.0,9.1,725,0,13207,57.4,28045,runs/signoff_5.rst
+slice-signoff-5,obe_slice,whole sign-off,23.00,not given,9.00,not run,0,13207,57.4,28045,runs/signoff_5.rst
+top-route-5,aboyne_obe,detailed route,74.3,0.0,13.7,1,0,101181,70.9,20605,runs/signoff_5.rst
+top-signoff-5,aboyne_obe,whole sign-off,99.00,not given,14.00,not run,0,101181,70.9,20605,runs/signoff_5.rst
