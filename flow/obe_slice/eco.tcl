@@ -237,7 +237,8 @@ foreach inst $added {
 }
 
 # Repair sizes and buffers the new logic alone: synthesis sized it for its
-# own netlist, and the base cells around it stay as they are.
+# own netlist, and the base cells around it stay as they are and where they
+# are (repair would otherwise move some off sagging rails).
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0} {
     $inst setDoNotTouch 1
@@ -251,10 +252,10 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "eco before repair: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 puts "eco, new cells repaired: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 puts "eco after repair: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 set resized 0
 foreach inst [$block getInsts] {
