@@ -246,8 +246,10 @@ foreach inst [$block getInsts] {
 }
 set added_names [lmap inst $added {$inst getName}]
 set names_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 estimate_parasitics -placement
 puts "eco before repair: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
@@ -267,7 +269,21 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: $resized base cells took another master in repair"
+# Repair may shift a base cell by a site to make room, and each goes back.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [lsearch -exact $added_names $name] >= 0} {
+    continue
+  }
+  lassign [dict get $places_before $name] x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+puts "eco: $resized base cells took another master in repair, $restored were put back where they stood"
 if {$resized > 0} {
   error "eco: repair changed $resized base cells, which must stay as they are"
 }
