@@ -243,7 +243,7 @@ Address    Register                  Access Contents
 0x001      ``RANGE_ERRORS``          RO     messages dropped for a field out of range
 0x002      ``LIVE_ADD_ERRORS``       RO     adds to a live reference
 0x003      ``EMPTY_SLOT_ERRORS``     RO     modify, execute or delete of an empty reference
-0xS00      ``SLICE_STATUS``          RO     [0] ``CLAMPED``, 0 in this revision
+0xS00      ``SLICE_STATUS``          RO     [0] ``CLAMPED``, 0 in the base revision
 0xS01      ``OVERFLOW_COUNT``        RO     level operations that carried out of a field
 0xS10+4i   ``TRIG_ENABLE``           RW     [0] spread, [1] imbalance, [2] crossing
 0xS11+4i   ``SPREAD_THRESHOLD``      RW     [6:0] ticks
@@ -254,6 +254,13 @@ Address    Register                  Access Contents
 instrument ``8s+i``, so instrument 13 has its ``TRIG_ENABLE`` at 0x224. The
 counters are 32 bits and wrap. Every register resets to 0, so every trigger is
 disabled after reset.
+
+In the ECO revision a level operation whose quantity sum would fall below zero
+writes the quantity as zero, and an execute that does so sets ``CLAMPED`` of
+its slice. The flag stays set until the core reset, which clears it, and a read
+does not clear it. The register reset alone leaves it as it is. The counts,
+the zero-level rule and ``OVERFLOW_COUNT`` are as in the base revision, and a
+clamped operation still counts there.
 
 Accesses that meet
 ------------------

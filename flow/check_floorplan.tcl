@@ -217,7 +217,8 @@ if {$kept_high == 0} {
 result layers [expr {$lowest >= 1 && $highest <= $top_allowed && $kept_low >= 1 && $kept_high <= $top_allowed}] \
   "settings $signal_layers, database M$kept_low-M$kept_high, at most $top_signal_layer"
 
-# scan chains, traced from each scan input through buffers and inverters
+# scan chains, traced from each scan input through buffers and inverters,
+# clock inverters too, which repair takes for a strong inverter
 read_sdc $sdc
 set clock_of [dict create]
 foreach {clock chains} $scan_chain_clocks {
@@ -256,7 +257,7 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
