@@ -80,6 +80,44 @@ to copy and not a proof that the rest is equal. ``make equiv-slice-eco-bad``
 proves the base netlist against the patched RTL and passes only if that ends
 in a difference.
 
+The ECO layout
+--------------
+
+The change is put into the signed-off, routed base slice by a scripted stage,
+not a new layout. ``make eco-slice`` runs it in three steps.
+
+1. ``flow/obe_slice/eco_patch.py`` reads the base's routed netlist and the
+   ECO netlist and simulates both from shared states: each register by name,
+   each input port and each macro output gets the same random values in both,
+   half of the patterns uniform, a quarter sparse and a quarter dense. The
+   registers whose next state differs, and the new ones, are the endpoints.
+   Each endpoint's cone in the ECO netlist is rebuilt from base nets whose
+   signature it matches, and copied gate by gate where none matches. Where a
+   changed register's new next state is its old one gated by one signal, the
+   old net is kept and one cell gates it: for the accumulate registers the
+   sign's AOI21 takes the old state into its B input through a NAND2, so the
+   late sign passes one cell. The flag's set logic is copied five levels deep
+   before any cut point (see below). The script checks its own patch on fresh
+   patterns and writes it as JSON and as Tcl lists.
+2. ``flow/obe_slice/eco.tcl`` takes all fill out, adds the cells, moves the
+   changed registers' ``D`` pins, and gives each new flop the scan twin and
+   the clock leaf of its nearest peer on the same clock, joining the peer's
+   chain just ahead of it. Pin registers stay beside their pins on the
+   nearest leaf of the free clock. Repair sizes and buffers the new cells
+   alone, base cells keep their masters and places, and the new cells are
+   legalized with every base cell locked. Only the nets whose pins changed
+   are routed again, and the stage prints the chains as they now stand.
+3. The base's own final, GDS and view steps run on the result.
+
+The first patch matched a net of the flag's set logic to a base net that
+agreed on every random pattern but left out a term that is rarely 0. The
+routed slice then set ``CLAMPED`` on an exact removal of a full list's best
+level, and sign-off's gate-level runs, its ``rtl`` check and its equivalence
+check with the ECO netlist all failed. Random simulation is evidence and not
+proof, so the set logic is now copied gate for gate five levels deep
+(``ECO_PATCH_OPTIONS`` in ``tools/eco.mk``) and the routed netlist must pass
+sign-off's equivalence check with the ECO netlist, which it does.
+
 Results
 -------
 

@@ -1,0 +1,354 @@
+Aboyne-OBE integration
+======================
+
+The chip takes ``aboyne_obe`` as one hard block. The block holds the four
+order-table macros and four placed copies of the hardened slice
+``obe_slice``, which the chip never sees on its own. It runs on ``clk`` at
+0.943 ns and ``reg_clk`` at 4.0 ns from one 0.63 V supply (VDD and VSS).
+``make handoff`` collects what the chip needs in ``build/handoff``: the GDS,
+DEF and netlist of both levels, their abstract LEF, their Liberty and SPEF at
+SS, TT and FF, the constraints of both modes, a checksum manifest and the
+commit.
+
+The ports are defined in the interface specification, and the budgets behind
+the figures here are derived in the specification. Sign-off figures come from
+the fifth whole sign-off runs (``make signoff SIGNOFF_FLAGS=--record`` on the
+layout scripts of ``b1277f7``) unless another run is named.
+
+Outline and layers
+------------------
+
+The table macros stand in the west part of the block, the slices form a two
+by two array in the middle, and the trigger merge sits on the east edge. The
+core is 1.08 um inside the die at both levels. The slice's outline is frozen
+with the RTL and is the same in both revisions.
+
+================ ==================== ==================== ============= ===================
+Level            Die                  Core                 Signals       Supply
+================ ==================== ==================== ============= ===================
+``aboyne_obe``   461.97 x 222.21 um   459.81 x 220.05 um   M1 to M7      M1, M2, M5, M8, M9
+``obe_slice``    140.72 x 97.47 um    138.56 x 95.31 um    M1 to M5      M1, M2, M5
+================ ==================== ==================== ============= ===================
+
+The abstract LEF blocks every layer that the block uses over its whole
+outline, M1 to M9, so the chip routes no signal across the block.
+
+Pins
+----
+
+The block has 457 signal pins. They are on M4 on the west and east edges and
+on M5 on the south edge, at least two tracks apart, and the north edge has
+none. The pins were placed again after the scan chains were stitched, so
+their exact positions are those of the hand-off LEF and DEF. The 139 bits of
+``feed_tdata`` that no message field uses have pins but are not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 34
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``clk``
+     - south
+     - M5
+     - within 6 um of the southwest corner
+   * - ``rst_n``, ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - south
+     - M5
+     - from the clock pin to the east end of the slice array
+   * - ``feed_tvalid``, ``feed_tready``
+     - west
+     - M4
+     - within 6 um of the south end of the core
+   * - ``feed_tdata``
+     - west
+     - M4
+     - the rest of the west edge
+   * - ``trig_valid``, ``trig_ready``, ``trig_data``
+     - east
+     - M4
+     - 40 um centred on the channel between the east slices
+   * - VDD, VSS
+     - top
+     - M9
+     - the M9 straps, below
+
+Supply and IR drop
+------------------
+
+The block's supply pins are its M9 straps. They run north to south, 2.0 um
+wide, in VDD and VSS pairs 3 um apart with VDD to the west, one pair under
+every bump column and one halfway between, so that each net has a strap every
+10 um. Under them an M8 mesh runs east to west (2.0 um straps, each net every
+6.322 um), and stacked vias take it down to the M5 straps of the top's cells,
+of the table macros and of the slices. The chip reaches the slices only
+through this mesh.
+
+The sign-off assumes bumps on a 20 um pitch in both directions, the first 10
+um inside the west and south edges of the die, 23 columns by 11 rows. The bump
+in column ``i`` and row ``j`` is VDD when ``i + j`` is even, which gives 127
+VDD and 126 VSS bumps. Each bump feeds the M9 strap of its net 1.5 um west of
+a VDD bump's centre or 1.5 um east of a VSS bump's centre, and these 253
+points are the power sources of the top's IR run. The chip's grid must land
+at these points or on a finer pattern. The specification derives that a
+pitch coarser than 25 um would exceed the top's share (Top mesh and bumps).
+
+The static drop is at most 3% of 0.63 V on each rail at SS, counted from the
+bumps, and the two levels share it. The drop up to the bumps belongs to the
+chip. The measured figures are those of the IR split check on the layouts of
+the fifth whole sign-off runs.
+
+========= ======= ========= ============== ==============
+Level     Share   Limit     VDD measured   VSS measured
+========= ======= ========= ============== ==============
+top       2%      12.6 mV   1.81%          1.79%
+slice     1%      6.3 mV    0.68%          0.65%
+block     3%      18.9 mV   2.49%          2.44%
+========= ======= ========= ============== ==============
+
+The workload draws 375.1 mW in the whole block at SS (about 596 mA a rail),
+and 83.1 mW in each slice. Both figures are estimates, because the macros'
+power rests on their typical-only views (see Macro views).
+
+Clocks
+------
+
+``clk`` enters at the southwest corner, where we expect the chip's clock
+spine to meet the block. Its tree runs east along the south strip, north up
+the channel between the slice columns, and branches there to the four slices
+and to the top's registers. The chip balances its own registers to the
+block's registers with the insertion delays below, taken from the ``clk`` pin
+to every register of both levels with propagated clocks. The insertion limit
+is matched to the neighbouring blocks.
+
+========= ============ ========== =========================================
+Corner    Insertion    Skew       Run
+========= ============ ========== =========================================
+SS        543.0 ps     139.4 ps   flat clock check, fifth whole sign-off
+FF        339.2 ps     78.9 ps    flat clock check, fifth whole sign-off
+limit     595 ps       100 ps
+========= ============ ========== =========================================
+
+The insertion column gives the latest arrival. The earliest, 403.6 ps at SS
+and 260.3 ps at FF, is at register file clock pins inside the slices, which
+is why the skew at SS exceeds its limit. Over registers alone the skew is
+80.5 ps at SS and 41.9 ps at FF. This is open (run record "Fifth whole
+sign-off runs").
+
+``reg_clk`` enters on the south edge and clocks only the register port's
+front and its synchronizers, 85 flip-flops. It has no insertion target. The
+two clocks are asynchronous, and every path between them passes a
+synchronizer or a held word that one qualifies.
+
+Port timing
+-----------
+
+Port delays are counted from the mean arrival of the port's clock at the
+block's registers, so they hold when the chip's registers are balanced to
+that arrival. In sign-off every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output drives 10 fF. The hand-off Liberty views leave the driver out,
+so that the chip's own driver is not counted twice. They also leave out the
+path exceptions written with ``-through`` or ``-to``, so they may be tighter
+than the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 26 16
+
+   * - Ports
+     - Clock
+     - func, max and min
+     - shift, max
+   * - ``feed_tvalid``, ``feed_tdata``, ``trig_ready``, ``scan_in[22:0]``
+     - ``clk``
+     - input 425 ps, 0
+     - 4.0 ns
+   * - ``feed_tready``, ``trig_valid``, ``trig_data``, ``scan_out[22:0]``
+     - ``clk``
+     - output 470 ps, 0
+     - 4.0 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 1.6 ns, 0
+     - 4.0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 1.6 ns, 0
+     - 4.0 ns
+   * - ``scan_in[23]``
+     - ``reg_clk``
+     - input 425 ps, 0
+     - 4.0 ns
+   * - ``scan_out[23]``
+     - ``reg_clk``
+     - output 470 ps, 0
+     - 4.0 ns
+
+``scan_en`` and ``test_mode`` are held constant in each mode. In func the
+resets have no clocked budget. ``rst_n`` must reach its synchronizer within
+0.943 ns and ``reg_rst_n`` within 4.0 ns, with no hold check, and the gated
+outputs fall within one period of the assertion (0.473 ns from ``rst_n`` to
+``feed_tready`` and ``trig_valid``, 2.4 ns from ``reg_rst_n`` to
+``reg_ack``). In shift the synchronizers are bypassed, and ``rst_n`` and
+``reg_rst_n`` are plain inputs of their clocks with the 4.0 ns budget.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Both clocks must run while either
+reset is asserted. ``feed_tready``, ``trig_valid`` and ``reg_ack`` fall in the
+cycle that their domain's reset is asserted.
+
+============= ========== ==================== ==============================================
+Reset         Domain     Minimum assertion    After release
+============= ========== ==================== ==============================================
+``rst_n``     clk        16 ``clk`` cycles    the order table is cleared in 2,048 cycles,
+                                              with ``feed_tready`` low and
+                                              ``STATUS.INIT_BUSY`` at 1, and registers are
+                                              served meanwhile
+``reg_rst_n`` reg_clk    4 ``reg_clk`` cycles a request is served within three ``reg_clk``
+                                              cycles
+============= ========== ==================== ==============================================
+
+The outcome of each reset on transfers in flight is given in the interface
+specification (Resets, Accesses that meet).
+
+Test
+----
+
+Scan is full. Every flip-flop but those of the reset synchronizers is a scan
+flip-flop, and each chain runs on one clock. In functional operation
+``scan_en`` and ``test_mode`` must be 0. In shift both are 1 and both clocks
+run at 10 ns, and ``test_mode`` bypasses the reset synchronizers so that the
+tester drives ``rst_n`` and ``reg_rst_n`` directly.
+
+========= ================================ ========== ==============
+Chains    Registers                        Clock      Length
+========= ================================ ========== ==============
+0 to 15   slice ``s`` chain ``k`` is 4s+k  clk        2,142 to 2,156
+16 to 22  top                              clk        603 to 606
+23        top, register port front         reg_clk    83
+========= ================================ ========== ==============
+
+Each slice has four chains and the top eight of its own. The top passes the
+slices' chains to its ports with buffers only, so the block shows 24 chains
+on ``scan_in[23:0]`` and ``scan_out[23:0]``. The longest chain sets a load at
+2,156 shift cycles, about 21.6 us at 10 ns. The chains are stitched again by
+clock leaf once the clock tree stands, so that few hops cross leaves. The
+scan shift simulation shifted every chain of both levels on the routed
+netlists of the fifth whole sign-off runs.
+
+Registers
+---------
+
+Addresses are word addresses. ``S`` is the slice number
+plus one (1 to 4), and ``i`` (0 to 7) selects instrument ``8s+i``. Every
+register resets to 0 with ``rst_n``, the counters are 32 bits and wrap, and
+unmapped addresses read 0. An access takes about six ``reg_clk`` cycles from
+the rise of ``reg_req`` to the rise of ``reg_ack``.
+
+========== ========================= ====== ================================= ===================
+Address    Register                  Access Base revision                     ECO revision
+========== ========================= ====== ================================= ===================
+0x000      ``STATUS``                RO     [0] ``INIT_BUSY``                 as base
+0x001      ``RANGE_ERRORS``          RO     messages with a field out of      as base
+                                            range
+0x002      ``LIVE_ADD_ERRORS``       RO     adds to a live reference          as base
+0x003      ``EMPTY_SLOT_ERRORS``     RO     modify, execute or delete of an   as base
+                                            empty reference
+0xS00      ``SLICE_STATUS``          RO     reads 0                           [0] ``CLAMPED``
+0xS01      ``OVERFLOW_COUNT``        RO     level operations that carried     as base
+                                            out of a field
+0xS10+4i   ``TRIG_ENABLE``           RW     [0] spread, [1] imbalance,        as base
+                                            [2] crossing
+0xS11+4i   ``SPREAD_THRESHOLD``      RW     [6:0] ticks                       as base
+0xS12+4i   ``IMBALANCE_THRESHOLD``   RW     [25:0] quantity                   as base
+========== ========================= ====== ================================= ===================
+
+``CLAMPED`` is set by an execute whose quantity sum would fall below zero. It
+stays set until the core reset, and reading it does not clear it.
+
+Macro views
+-----------
+
+The table's ``fakeram7_2048x39`` and the slices' ``fakeregfile_128x64`` have
+typical Liberty views only. Sign-off times them at SS and FF with a 10%
+derate on their delays in both directions, and adds the specification's
+assumed power (6 mW and 4 mW each) to their Liberty energy. Every figure that
+passes through these macros is therefore an estimate. That includes the
+timing of paths through them, the block's power and IR drop, and the
+block's own SS, TT and FF Liberty views, which inherit them.
+
+Revisions
+---------
+
+The ECO revision changes the slice's RTL only. The top's RTL, the ports and
+the outlines are the same in both revisions.
+
+======================================== ============================ ==============================
+Item                                     Base revision                ECO revision
+======================================== ============================ ==============================
+level quantity sum below zero            wraps, counted in            written as zero, counted in
+                                         ``OVERFLOW_COUNT``           ``OVERFLOW_COUNT``
+execute that would go below zero         sets no flag                 also sets ``CLAMPED``
+``SLICE_STATUS``                         reads 0                      [0] ``CLAMPED``
+slice logic                              frozen RTL                   132 cells added, none moved,
+                                                                      nine flip-flops among them
+scan                                     as in Test                   the new flip-flops join the
+                                                                      chains ahead of their peers
+macros, clock tree, other placement      as built                     kept from the base
+======================================== ============================ ==============================
+
+The specification gives the clamp's rule and its example (ECO revision).
+The ECO revision is not signed off. Its slice misses setup by 9.7 ps at SS
+into the accumulate registers, and at its top the slices' ``op_data[1:0]``
+pins, which the base slice leaves unread and the frozen top drives with
+minimum inverters, see 0.30 to 0.32 ns of slew against a limit of 0.21 to
+0.22 ns (run record "ECO revision"). Every other figure in this note is the
+base revision's, which is signed off.
+
+Rebuilding
+----------
+
+Both revisions are rebuilt from the repository with make. Synthesis and
+layout steps run again only when their inputs change.
+
+========================= ==========================================================
+Target                    Result
+========================= ==========================================================
+``make synth``            both levels synthesized
+``make signoff``          both levels laid out to GDS with their views, the whole
+                          sign-off run of each and the project's own checks
+                          (``SIGNOFF_FLAGS=--record`` records the figures)
+``make handoff``          the hand-off folder of the base revision
+``make handoff-eco``      the hand-off folder of the ECO revision
+``make eco-tree``         a copy of the sources with the ECO's patches applied
+``make synth-slice-eco``  the changed slice synthesized with the base's settings
+``make equiv-slice-eco``  the changed slice's netlist proved equal to its RTL
+``make eco-slice``        the changed slice laid out as an ECO of the base layout
+``make eco-top``          the top with the changed slice, its own layout unchanged
+``make signoff-eco``      sign-off of the ECO revision under its own configuration
+========================= ==========================================================
+
+Sign-off figures
+----------------
+
+Both levels of the base revision gave SIGNOFF PASS in the fifth whole sign-off runs.
+
+=================================== ============== ==============
+Figure                              ``obe_slice``  ``aboyne_obe``
+=================================== ============== ==============
+die area                            13,716 um2     102,654 um2
+cell area after routing             5,235 um2      3,095 um2
+setup slack, func at SS             +23.0 ps       +99.0 ps
+hold slack at FF                    +9.0 ps        +14.0 ps
+power, workload at SS               83.1 mW        375.1 mW
+=================================== ============== ==============
+
+The top's cell area is that of its own cells, and its power includes the
+slices. The testbench's latency run measured 16 cycles from feed word to record
+against the limit of 18, and 1,000 messages accepted per 1,000 cycles.
