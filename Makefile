@@ -156,13 +156,26 @@ $(ECO_DESIGNS) &: $(ECO_TREE).sha256
 # ECO revision: both levels' whole runs, then the own checks on its layouts.
 # The slice's chains are held to the record of the ECO stage, which joins
 # the new flops to them.
-ECO_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco
+ECO_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco \
+	check-top-frozen check-top-frozen-bad
 ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_obe_eco/final \
 	CHECKS_OUT=build/checks_eco FLAT_OUT=build/checks_eco/flat CHECK_SLICE_LEF=build/obe_slice_eco/views/obe_slice.lef \
 	CHECK_TOP_REPORT=build/signoff_full/aboyne_obe_eco/report.json CHECK_SLICE_REPORT=build/signoff_full/obe_slice_eco/report.json \
 	SCAN_SLICE_NETLIST=build/obe_slice_eco/final/obe_slice.v SCAN_TOP_NETLIST=build/aboyne_obe_eco/final/aboyne_obe.v \
 	SLICE_STITCH_LOG=build/obe_slice_eco/route/run.log TOP_STITCH_LOG=build/aboyne_obe/cts/run.log SIMS_DIR=build/sims_eco \
 	SLICE_ECO_EQ_NETLIST=build/obe_slice_eco/final/obe_slice.v
+
+# The ECO top's own layout is the base top's, file for file. Sign-off's
+# frozen check refuses a start that equals the final layout, so this stands in.
+ECO_TOP_FROZEN = aboyne_obe.def aboyne_obe.v
+.PHONY: check-top-frozen check-top-frozen-bad
+check-top-frozen:
+	@for file in $(ECO_TOP_FROZEN); do \
+	  cmp build/aboyne_obe/final/$$file build/aboyne_obe_eco/final/$$file || { echo "check-top-frozen: FAIL, $$file differs"; exit 1; }; \
+	done; echo "check-top-frozen: PASS, $(ECO_TOP_FROZEN) equal to the base top's"
+check-top-frozen-bad:
+	@! cmp -s build/aboyne_obe/final/aboyne_obe.def build/obe_slice_eco/final/obe_slice.def
+	@echo "check-top-frozen-bad: a different DEF is told apart, as it must be"
 
 .PHONY: signoff-eco
 signoff-eco: eco-slice eco-top

@@ -113,3 +113,32 @@ The review's case E1 foresaw this. Keeping the pin registers beside their
 pins removed the load of the slice's wire, 27.8 fF a pin, but not the top's
 own wire. A base top that budgets every slice input as read would have
 avoided it.
+
+Sign-off's frozen check stopped on the top with "frozen.start is the final
+layout itself", because the ECO top's DEF is the base top's DEF, byte for
+byte. That is a limit of the tool for a top whose layout is frozen whole, so
+the row in ``signoff/pending`` starts with ``tool:`` and ``make
+check-top-frozen`` compares the two DEFs and netlists instead (pass, with
+its bad case).
+
+Own checks on the ECO layouts
+-----------------------------
+
+============================ ================================================ =======
+Check                        Result                                           Verdict
+============================ ================================================ =======
+flat timing                  setup -14.6 ps inside a slice (``acc_result[19]``), FAIL
+                             hold +0.9 ps
+scan shift                   4 slice and 24 top chains, with the new flops    pass
+four-state reset             both routed ECO netlists                         pass
+clamp in the routed ECO      adds 41.5 ps against the base's 26.9 ps          FAIL
+top frozen, own              DEF and netlist equal to the base top's          pass
+============================ ================================================ =======
+
+``make signoff-eco`` runs the layout checks in one make call, which stops at
+the flat timing failure, so flat clock, SLVT share, utilization, IR split and
+the wires over the slices were not run on the ECO layouts. The ECO leaves
+the floorplan, the top's wires and the clock tree as they are. The own
+equivalence proof of the routed ECO netlist (``make equiv-slice-eco``) is a
+slower, second proof beside sign-off's, which passed; its result is in the
+README.

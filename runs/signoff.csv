@@ -14,6 +14,21 @@ aboyne_obe,setup_slack_ns,0.098502
 aboyne_obe,synth_cells,9810
 aboyne_obe,timed_endpoints,18826
 aboyne_obe,wire_length_um,249027
+aboyne_obe_eco,bench_accepted_per_kcycle,1000
+aboyne_obe_eco,bench_latency_cycles,16
+aboyne_obe_eco,cell_area_um2,3094.72
+aboyne_obe_eco,core_area_um2,101181
+aboyne_obe_eco,die_area_um2,102654
+aboyne_obe_eco,excepted_endpoints,332
+aboyne_obe_eco,exceptions,16
+aboyne_obe_eco,hold_slack_ns,0.013554
+aboyne_obe_eco,max_delays_ns,14.943
+aboyne_obe_eco,period_ns,0.943
+aboyne_obe_eco,power_mw,374.948
+aboyne_obe_eco,setup_slack_ns,0.098502
+aboyne_obe_eco,synth_cells,9810
+aboyne_obe_eco,timed_endpoints,18842
+aboyne_obe_eco,wire_length_um,249027
 obe_slice,bench_accepted_per_kcycle,1000
 obe_slice,bench_latency_cycles,16
 obe_slice,cell_area_um2,5235.12
@@ -30,15 +45,15 @@ obe_slice,timed_endpoints,37022
 obe_slice,wire_length_um,270026
 obe_slice_eco,bench_accepted_per_kcycle,1000
 obe_slice_eco,bench_latency_cycles,16
-obe_slice_eco,cell_area_um2,5246.69
+obe_slice_eco,cell_area_um2,5250.96
 obe_slice_eco,core_area_um2,13206.5
 obe_slice_eco,die_area_um2,13716.4
 obe_slice_eco,excepted_endpoints,0
 obe_slice_eco,exceptions,4
-obe_slice_eco,hold_slack_ns,0.009094
+obe_slice_eco,hold_slack_ns,0.009216
 obe_slice_eco,period_ns,0.943
-obe_slice_eco,power_mw,83.022
-obe_slice_eco,setup_slack_ns,-0.011306
+obe_slice_eco,power_mw,83.0268
+obe_slice_eco,setup_slack_ns,-0.009673
 obe_slice_eco,synth_cells,24700
 obe_slice_eco,timed_endpoints,37058
-obe_slice_eco,wire_length_um,271801
+obe_slice_eco,wire_length_um,271942
