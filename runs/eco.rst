@@ -139,6 +139,6 @@ top frozen, own              DEF and netlist equal to the base top's          pa
 the flat timing failure, so flat clock, SLVT share, utilization, IR split and
 the wires over the slices were not run on the ECO layouts. The ECO leaves
 the floorplan, the top's wires and the clock tree as they are. The own
-equivalence proof of the routed ECO netlist (``make equiv-slice-eco``) is a
-slower, second proof beside sign-off's, which passed; its result is in the
-README.
+equivalence proof of the routed ECO netlist against the patched RTL (``make
+equiv-slice-eco``) passed beside sign-off's. The base's own proof
+(``make equiv-slice``) passes as before.

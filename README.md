@@ -29,12 +29,13 @@ off**: the ECO slice passes every sign-off check except setup, -9.7 ps at SS int
 |---|---|---|---|
 | core clock, slice | setup and hold slack >= 0 | +23.0 ps setup (SS), +9.0 ps hold (FF) | **-9.7 ps** setup (SS), +9.2 ps hold |
 | core clock, top | setup and hold slack >= 0 | +99.0 ps setup, +14.0 ps hold | slice view needs 957.6 ps period (open) |
-| core clock, flat over both levels | slack >= 0 | +8.6 ps setup, +1.2 ps hold | see runs/eco.rst |
+| core clock, flat over both levels | slack >= 0 | +8.6 ps setup, +1.2 ps hold | **-14.6 ps** setup, +0.9 ps hold |
 | throughput | 1,000 messages per 1,000 cycles | 1,000 | 1,000 |
 | message-to-trigger latency | at most 18 cycles | 16 | 16 |
 | cells, slice (estimate) | about 24,000 | 24,850 synthesized | 24,700 synthesized |
 | cells, whole block (estimate) | about 112,000 | 109,210 synthesized, 132,785 placed | as base, 132 cells added per slice |
 | ECO size | at most 200 cells added or moved per slice | | 132 added, 0 moved, 1 removed |
+| ECO equivalence | routed netlist equal to the patched RTL | | proved (sign-off equiv with the ECO netlist, `make equiv-slice-eco`) |
 | SLVT share | at most 32% | 3.2% | as base |
 | slice utilization | 54% | 53.42% at the floorplan | same floorplan |
 | channels between slices | at most 10 um | 9.996 um | same floorplan |
@@ -44,8 +45,8 @@ off**: the ECO slice passes every sign-off check except setup, -9.7 ps at SS int
 | static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.81% = 2.49% (VDD) | slice 0.68% |
 | mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | slice and top 29/30, 20/20 |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
-| scan chains | every chain shifts | 4 slice and 24 top chains | see runs/eco.rst |
-| outputs after reset | no control output unknown | none, RTL and routed netlists | see runs/eco.rst |
+| scan chains | every chain shifts | 4 slice and 24 top chains | 4 slice and 24 top chains, new flops included |
+| outputs after reset | no control output unknown | none, RTL and routed netlists | none, routed netlists |
 
 Figures that rest on the macros' typical-only Liberty views (the register
 files' and the table macros' timing and power) are estimates. Bench,
