@@ -23,7 +23,9 @@ checks on the same layouts, the flat clock check fails (skew with the
 register files' clock pins) and the trial-netlist clamp reserve is refuted;
 both stand in `signoff/pending`. The ECO revision (the quantity clamp) is
 built as a scripted stage on the routed base slice and is **not signed
-off**: the ECO slice passes every sign-off check except setup, -9.7 ps at SS into the accumulate registers, and the ECO top fails behind it (the slice's timing view needs a 957.6 ps period) and on slew at the slices' `op_data[1:0]` pins, which the frozen base top drives with minimum inverters because the base slice leaves them unread (record runs/eco.rst, layout scripts of `210c3f5`).
+off**: the ECO slice passes every sign-off check except setup, -9.7 ps at SS into the accumulate registers, and the ECO top fails behind it (the slice's timing view needs a 957.6 ps period) and on slew at the slices' `op_data[1:0]` pins, which the frozen base top drives with minimum inverters because the base slice leaves them unread (record runs/eco.rst, layout scripts of `210c3f5`). Sign-off's frozen check
+can't judge the ECO top, whose DEF equals the base top's, so a `tool:` row
+stands in `signoff/pending` and `make check-top-frozen` compares the files.
 
 | Target (the specification's) | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -36,12 +38,12 @@ off**: the ECO slice passes every sign-off check except setup, -9.7 ps at SS int
 | cells, whole block (estimate) | about 112,000 | 109,210 synthesized, 132,785 placed | as base, 132 cells added per slice |
 | ECO size | at most 200 cells added or moved per slice | | 132 added, 0 moved, 1 removed |
 | ECO equivalence | routed netlist equal to the patched RTL | | proved (sign-off equiv with the ECO netlist, `make equiv-slice-eco`) |
-| SLVT share | at most 32% | 3.2% | as base |
+| SLVT share | at most 32% | 3.2% | not run on the ECO layouts |
 | slice utilization | 54% | 53.42% at the floorplan | same floorplan |
 | channels between slices | at most 10 um | 9.996 um | same floorplan |
-| routing layers | slice M1-M5, top M1-M7 | as limited; top M6 kept off the slices | as base |
-| clock insertion over the block | at most 595 ps | 543.0 ps at SS, flat | as base |
-| clock skew over the block | at most 100 ps | **139.4 ps** at SS with register file clock pins, 80.5 ps over registers (open) | as base |
+| routing layers | slice M1-M5, top M1-M7 | as limited; top M6 kept off the slices | as limited, routing check passes |
+| clock insertion over the block | at most 595 ps | 543.0 ps at SS, flat | not run (tree frozen, nine sinks added) |
+| clock skew over the block | at most 100 ps | **139.4 ps** at SS with register file clock pins, 80.5 ps over registers (open) | not run (tree frozen, nine sinks added) |
 | static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.81% = 2.49% (VDD) | slice 0.68% |
 | mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | slice and top 29/30, 20/20 |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
@@ -76,6 +78,8 @@ configurations on the patched tree (`make eco-tree`).
   enable that only a completely full FIFO shows).
 - Sign-off puts 78.7 mW on the slice's register files: 5.8 mW each from
   their Liberty's clock energy plus the specification's assumed 4 mW each.
+- Sign-off's frozen check stops on a start DEF equal to the final one, as
+  the ECO top's is (`tool:` row); `make check-top-frozen` stands in.
 - Release 1.0 is not declared while the ECO revision and the flat clock
   check are open.
 
