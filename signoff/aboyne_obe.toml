@@ -107,3 +107,9 @@ names = [
   "feed_tdata[253]", "feed_tdata[254]", "feed_tdata[255]",
 ]
 reason = "the feed word bits that no message field uses are ignored, as the interface specification states"
+
+# The top's abstract and timing models as handed to chip integration, checked
+# against the views that this layout gives
+[[rebuilt]]
+committed = "views/aboyne_obe/base/*"
+built = "build/aboyne_obe/views/*"

@@ -115,3 +115,9 @@ start = "build/aboyne_obe/final/aboyne_obe.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "The clamp lies inside the slices, whose pins, outline and abstract stay as in the base, so every cell and wire of the top stays in place."
+
+# The ECO top's abstract and timing models as handed to chip integration,
+# checked against the views that this layout gives
+[[rebuilt]]
+committed = "views/aboyne_obe/eco/*"
+built = "build/aboyne_obe_eco/views/*"

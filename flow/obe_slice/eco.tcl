@@ -45,6 +45,61 @@ proc eco_inst {name} {
   return $inst
 }
 
+# Base cells on paths under the margin take the SLVT twin of their master:
+# the logic between the launching register or macro and the endpoint, and
+# with registers set, the endpoint register itself, whose setup time falls. Clock tree cells,
+# macros and new cells are left alone. Returns the cells swapped, by name,
+# with their old masters.
+proc vt_swap_paths {margin_ps keep registers} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin_ps]
+    set count 0
+    foreach path $paths {
+      set pins [[$path path] pins]
+      set index 0
+      foreach pin $pins {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL"} {
+          break
+        }
+        set master [$inst getMaster]
+        set name [$master getName]
+        set register [string match SDF* $name]
+        # the path's cells end at its launching register or macro
+        if {[$master getType] ne "CORE" || ($index > 0 && ($register || [string match ICG* $name]))} {
+          break
+        }
+        incr index
+        if {$register && !$registers} {
+          continue
+        }
+        if {[lsearch -exact $keep [$inst getName]] >= 0 || [dict exists $swapped [$inst getName]]} {
+          continue
+        }
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base_name]} {
+          continue
+        }
+        set twin [$db findMaster ${base_name}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        dict set swapped [$inst getName] $name
+        incr count
+      }
+    }
+    puts "eco: SLVT round $round, [llength $paths] endpoints under $margin_ps ps, $count cells swapped, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
 # Fill goes first, so that repair and legalization see the free sites, and
 # the final stage fills again.
 set fill_removed 0
@@ -106,30 +161,41 @@ proc nearest_peer {x y peers} {
   return $best
 }
 
+# Each net pulls once, from the middle of its other pins: counted pin by
+# pin, a sign net with ten loads drew the gates on a critical data path
+# 2 to 3 um off it.
 proc connected_centre {inst} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set nets 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
     }
+    set net_x 0
+    set net_y 0
+    set count 0
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer eq $inst || ![$peer isPlaced]} {
         continue
       }
       lassign [$peer getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      incr net_x $x
+      incr net_y $y
       incr count
     }
+    if {$count > 0} {
+      set sum_x [expr {$sum_x + double($net_x) / $count}]
+      set sum_y [expr {$sum_y + double($net_y) / $count}]
+      incr nets
+    }
   }
-  if {$count == 0} {
+  if {$nets == 0} {
     return {}
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return [list [expr {round($sum_x / $nets)}] [expr {round($sum_y / $nets)}]]
 }
 
 set all_flops {}
@@ -194,10 +260,20 @@ foreach pair $registers {
     }
     set centre [$first getLocation]
   }
-  # A pin register stays at its pin, on the nearest leaf of the free clock.
+  # A pin register stays at its pin, on the nearest leaf of the free clock:
+  # the top's driver of a pin that the base slice left unread sees only the
+  # short wire to it. Placed at the middle of its loads instead, it hung
+  # 22 fF on the pin, whose slew then broke the limit at the top.
   set pin_register [expr {[llength [[[$inst findITerm D] getNet] getBTerms]] > 0}]
   if {$pin_register} {
     set peers $free_flops
+    set pin_box [[lindex [[[$inst findITerm D] getNet] getBTerms] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    set centre [list $x $y]
   }
   set peer [nearest_peer {*}$centre $peers]
   if {$peer eq ""} {
@@ -244,6 +320,16 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# Nets of base cells alone take no buffers either. Their wires are estimated
+# here, not routed, and hold repair read some under its margin and put
+# buffers on them, one of which cost a routed macro address path 56 ps.
+set base_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend base_nets $net
+  }
+}
 set added_names [lmap inst $added {$inst getName}]
 set names_before [dict create]
 set places_before [dict create]
@@ -260,6 +346,9 @@ puts "eco, new cells repaired: setup [sta::time_sta_ui [sta::worst_slack_cmd max
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 puts "eco after repair: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 set resized 0
+foreach net $base_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
   set name [$inst getName]
@@ -287,6 +376,33 @@ puts "eco: $resized base cells took another master in repair, $restored were put
 if {$resized > 0} {
   error "eco: repair changed $resized base cells, which must stay as they are"
 }
+
+# What repair of the new cells left short is taken back on the base side by
+# SLVT twins of the logic cells in place, and the new cells are sized again
+# beside them for setup, with the base cells untouched. Hold isn't repaired
+# again: a second hold round put new buffers on base nets beside the
+# swapped cells, and cost a macro address path 56 ps.
+set vt_swapped [vt_swap_paths $eco_vt_margin_placed $added_names 0]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added_names [$inst getName]] < 0} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net $base_nets {
+  $net setDoNotTouch 1
+}
+repair_timing -setup -setup_margin $eco_vt_margin_placed -skip_cell_moves -skip_buffering
+foreach net $base_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {![dict exists $names_before $name] && [lsearch -exact $added_names $name] < 0} {
+    lappend added_names $name
+  }
+}
+puts "eco after SLVT twins: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 set added {}
 foreach name $added_names {
   set inst [$block findInst $name]
@@ -328,6 +444,17 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $eco_dir/route/congestion.rpt
 detailed_route -output_drc $eco_dir/route/drc.rpt -top_routing_layer $route_top_layer {*}$route_options
 
+# On the routed and extracted wires, base cells of paths still under the
+# margin take their SLVT twins too. Outline and pins stay, so no wire changes.
+extract_for_timing $platform_dir/rcx_patterns.rules $eco_dir/route/obe_slice.spef
+set vt_swapped [dict merge $vt_swapped [vt_swap_paths $eco_vt_margin_routed $added_names 1]]
+set vt_report [open $eco_dir/route/slvt_twins.txt w]
+dict for {name master} $vt_swapped {
+  puts $vt_report "$name $master"
+}
+close $vt_report
+puts "eco: [dict size $vt_swapped] base cells took their SLVT twins, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
 set report [open $eco_dir/route/drc.rpt]
 set markers [llength [lsearch -all [split [read $report] \n] "violation type*"]]
 close $report
@@ -337,6 +464,7 @@ puts $summary "cells_removed $removed"
 puts $summary "fill_removed $fill_removed"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "router_violations $markers"
+puts $summary "cells_slvt_twins [dict size $vt_swapped]"
 close $summary
 puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells taken out, [dict size $touched] nets routed again, $markers router violations"
 

@@ -25,6 +25,15 @@ set route_time_limit 3600
 
 # ECO
 set eco_setup_margin 0
+# Setup that the new logic leaves short is taken back by moving base cells
+# on the short paths to SLVT, whose masters have the same outline and pins,
+# so nothing moves and no wire changes. Before routing the wires are
+# estimated, and routing then cost the ECO about 8 ps, so that round aims
+# 15 ps above zero; the round on the routed, extracted wires aims 8 ps above,
+# since the flow's extraction read the ECO's worst path 4.9 ps worse than
+# sign-off did.
+set eco_vt_margin_placed 15
+set eco_vt_margin_routed 8
 
 # finish
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
