@@ -111,5 +111,9 @@ reason = "the feed word bits that no message field uses are ignored, as the inte
 # The top's abstract and timing models as handed to chip integration, checked
 # against the views that this layout gives
 [[rebuilt]]
-committed = "views/aboyne_obe/base/*"
-built = "build/aboyne_obe/views/*"
+committed = "views/aboyne_obe/base/*.lef"
+built = "build/aboyne_obe/views/*.lef"
+
+[[rebuilt]]
+committed = "views/aboyne_obe/base/*.lib"
+built = "build/aboyne_obe/views/*.lib"

@@ -119,5 +119,9 @@ reason = "The clamp lies inside the slices, whose pins, outline and abstract sta
 # The ECO top's abstract and timing models as handed to chip integration,
 # checked against the views that this layout gives
 [[rebuilt]]
-committed = "views/aboyne_obe/eco/*"
-built = "build/aboyne_obe_eco/views/*"
+committed = "views/aboyne_obe/eco/*.lef"
+built = "build/aboyne_obe_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/aboyne_obe/eco/*.lib"
+built = "build/aboyne_obe_eco/views/*.lib"

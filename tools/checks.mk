@@ -12,9 +12,10 @@ FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(FLAT_OUT)/
 
 .PHONY: checks-layout checks-layout-bad check-flat-timing check-clock-flat check-slvt check-utilization \
 	check-ir-split check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
-	check-wires-over-slices check-wires-over-slices-bad
+	check-wires-over-slices check-wires-over-slices-bad check-model-exceptions check-model-exceptions-bad
 
-checks-layout: check-flat-timing check-clock-flat check-slvt check-utilization check-ir-split check-wires-over-slices
+checks-layout: check-flat-timing check-clock-flat check-slvt check-utilization check-ir-split check-wires-over-slices \
+	check-model-exceptions
 
 # flat timing sessions, one for each mode and corner
 $(FLAT_OUT)/aboyne_obe.spef: $(CHECK_TOP)/aboyne_obe.odb checks/extract.tcl
@@ -65,6 +66,17 @@ check-wires-over-slices:
 	@set -o pipefail; python3 checks/wires_over_slices.py $(CHECK_TOP)/aboyne_obe.def --lef $(CHECK_SLICE_LEF) --max M6=0 \
 		| tee $(CHECKS_OUT)/wires_over_slices.txt
 
+# The top's timing model leaves out exceptions with -through or -to: none of
+# their paths may start or end at a port, where the model's arcs lie
+EXCEPTIONS_RUN = MODEL_DB=$(CHECK_TOP)/aboyne_obe.odb MODEL_SLICE_DIR=$(dir $(CHECK_SLICE_LEF)) $(CHECK_RUN) \
+	flow/aboyne_obe/model_exceptions.tcl
+
+check-model-exceptions:
+	@mkdir -p $(CHECKS_OUT)/model_exceptions
+	@set -o pipefail; MODEL_SDC=constraints/aboyne_obe_func.sdc MODEL_OUT=$(CHECKS_OUT)/model_exceptions $(EXCEPTIONS_RUN) \
+		> $(CHECKS_OUT)/model_exceptions/run.log 2>&1 || { tail -12 $(CHECKS_OUT)/model_exceptions/run.log; exit 1; }
+	@cat $(CHECKS_OUT)/model_exceptions/model_exceptions.txt; tail -1 $(CHECKS_OUT)/model_exceptions/run.log
+
 # slice utilization at the floorplan and the channels of the top's slice array
 CHECK_FLOORPLAN_DB ?= build/obe_slice/floorplan/obe_slice.odb
 CHECK_TOP_DEF ?= $(CHECK_TOP)/aboyne_obe.def
@@ -88,7 +100,7 @@ check-ir-split:
 
 # Each check must fail on its bad case, and for the reason that the case was made for.
 checks-layout-bad: check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
-	check-wires-over-slices-bad
+	check-wires-over-slices-bad check-model-exceptions-bad
 	@echo "every layout check fails on its bad case as it should"
 
 BAD_OUT = $(CHECKS_OUT)/bad
@@ -129,6 +141,16 @@ check-ir-split-bad:
 		> $(BAD_OUT)/ir_split.txt; test $$? -ne 0
 	grep -q "^FAIL IR split: .*VDD slice .* over its 1%; VDD sum .* over 3%" $(BAD_OUT)/ir_split.txt
 	@tail -1 $(BAD_OUT)/ir_split.txt
+
+# the constraints with one more exception, whose -to names an output port
+check-model-exceptions-bad:
+	@mkdir -p $(BAD_OUT)/model_exceptions
+	cat constraints/aboyne_obe_func.sdc tests/cases/model_exception_port.sdc > $(BAD_OUT)/model_exceptions/with_port.sdc
+	MODEL_SDC=$(BAD_OUT)/model_exceptions/with_port.sdc MODEL_OUT=$(BAD_OUT)/model_exceptions $(EXCEPTIONS_RUN) \
+		> $(BAD_OUT)/model_exceptions/run.log 2>&1; test $$? -ne 0
+	grep -q "^model exceptions: FAIL, 1 ports lie on paths" $(BAD_OUT)/model_exceptions/run.log
+	grep -q "^  port trig_valid" $(BAD_OUT)/model_exceptions/model_exceptions.txt
+	@tail -1 $(BAD_OUT)/model_exceptions/run.log
 
 check-wires-over-slices-bad:
 	@mkdir -p $(BAD_OUT)
