@@ -84,7 +84,7 @@ The ECO layout
 --------------
 
 The change is put into the signed-off, routed base slice by a scripted stage,
-not a new layout. ``make eco-slice`` runs it in three steps.
+not a new layout. ``make eco-slice`` runs it in four steps.
 
 1. ``flow/obe_slice/eco_patch.py`` reads the base's routed netlist and the
    ECO netlist and simulates both from shared states: each register by name,
@@ -102,12 +102,27 @@ not a new layout. ``make eco-slice`` runs it in three steps.
 2. ``flow/obe_slice/eco.tcl`` takes all fill out, adds the cells, moves the
    changed registers' ``D`` pins, and gives each new flop the scan twin and
    the clock leaf of its nearest peer on the same clock, joining the peer's
-   chain just ahead of it. Pin registers stay beside their pins on the
-   nearest leaf of the free clock. Repair sizes and buffers the new cells
-   alone, base cells keep their masters and places, and the new cells are
-   legalized with every base cell locked. Only the nets whose pins changed
-   are routed again, and the stage prints the chains as they now stand.
-3. The base's own final, GDS and view steps run on the result.
+   chain just ahead of it. New gates start at the mean of the middles of
+   their nets, one pull for each net, so that a high-fanout net such as the
+   clamp's sign does not draw a data gate off its path. Pin registers stand
+   at their pins, on the nearest leaf of the free clock, so that the top's
+   driver of a pin that the base slice left unread sees only a short wire.
+   Repair sizes and buffers the new cells alone: base cells are dont_touch,
+   and so is every net that joins base cells alone, because repair on
+   placement-estimated wires would otherwise buffer routed base nets.
+3. Setup that the new logic leaves short is taken back on the base side
+   without moving anything: cells on paths under 15 ps of slack (estimated
+   wires) take the SLVT master of their own LVT or RVT one, which has the
+   same outline and pins, and the new cells are sized once more beside them.
+   The new cells are legalized with every base cell locked, and only the nets
+   whose pins changed are routed again. On the routed and extracted wires,
+   the cells and endpoint registers of paths still under 8 ps take their SLVT
+   twins too; no wire changes. The stage writes the twins it made to
+   ``route/slvt_twins.txt`` and prints the chains as they now stand.
+4. The base's own final, GDS and view steps run on the result.
+
+The steps of 2 and 3 and what each gained are recorded in the run record
+"ECO closure: setup at the accumulate and slew at op_data[1:0]".
 
 The first patch matched a net of the flag's set logic to a base net that
 agreed on every random pattern but left out a term that is rarely 0. The

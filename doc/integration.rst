@@ -150,9 +150,18 @@ Port delays are counted from the mean arrival of the port's clock at the
 block's registers, so they hold when the chip's registers are balanced to
 that arrival. In sign-off every input is driven by a ``BUFx4_ASAP7_75t_R`` and
 every output drives 10 fF. The hand-off Liberty views leave the driver out,
-so that the chip's own driver is not counted twice. They also leave out the
-path exceptions written with ``-through`` or ``-to``, so they may be tighter
-than the block.
+so that the chip's own driver is not counted twice. They are written from
+the functional constraints, one corner a session. ``write_timing_model``
+leaves out path exceptions written with ``-through`` or ``-to``; in the top's
+constraints those are the four between ``clk`` and ``reg_clk``.
+``make check-model-exceptions`` reads each of them back as a path query on
+the routed top, with all four taken out of the constraints, and finds
+46 setup and 46 hold paths from ``reg_clk`` to ``clk`` and 34 of each the
+other way, all from register to register: none starts or ends at a port,
+where the model's arcs lie, so the models lose nothing by leaving them out.
+The committed copies of the top's LEF and Liberty views are in
+``views/aboyne_obe/``, one folder for each revision, and sign-off's ``rebuilt``
+check holds them equal to the views that the layout gives.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,7 @@ $(SLICE_LAYOUT)/timing/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_
 $(SLICE_LAYOUT)/timing/summary.txt: $(SLICE_LAYOUT)/timing/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/timing.tcl
 
-$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
+$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl flow/common/macro_clock.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/cts/obe_slice.odb: $(SLICE_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/cts.tcl

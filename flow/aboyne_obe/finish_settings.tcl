@@ -26,9 +26,14 @@ set hold_margin 16
 # The layout steps also time what the shift mode holds tighter. There the
 # resets are plain inputs with no hold budget, and their removal is checked.
 set layout_sdc_drop [list "*set_case_analysis*$scan_enable*" "*set_false_path -hold -from*rst_n*"]
+# The scan inputs take 8 ps more hold in the layout steps alone: with the
+# slices' register files clocked at the registers' median, flat timing read
+# hold from scan_in[21] 15 ps worse than the top alone, 1.2 ps short.
 set layout_sdc_lines [list "set_false_path -from \[get_ports $scan_enable\]" \
   {set_input_delay {*}$core -min 0 [get_ports rst_n]} \
-  {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]}]
+  {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]} \
+  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -8 [get_ports [format {scan_in[%d]} $chain]]}} \
+  {set_input_delay {*}$port -min -8 [get_ports {scan_in[23]}]}]
 
 # routing
 set slice_cover_layer M6

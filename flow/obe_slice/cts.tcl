@@ -5,6 +5,7 @@ source flow/obe_slice/finish_settings.tcl
 source flow/common/corners.tcl
 source flow/common/sdc_copy.tcl
 source flow/common/clock.tcl
+source flow/common/macro_clock.tcl
 source flow/common/report.tcl
 source flow/common/hooks.tcl
 source flow/common/scan.tcl
@@ -31,7 +32,7 @@ buffer_ports -inputs -outputs
 set macro_clocks [detach_macro_clocks $macro_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none {*}$clock_tree_options
-attach_macro_clocks $macro_clocks $macro_clock_buffer
+attach_macro_clocks_timed $macro_clocks $macro_clock_buffer clk
 
 # Port budgets follow the tree's mean arrival once it stands.
 set ::clock_tree_built 1

@@ -9,10 +9,13 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# Hold is repaired with 10 ps to spare: the slice met hold by 5.1 ps alone at
+# Hold is repaired with 14 ps to spare: the slice met hold by 5.1 ps alone at
 # FF with 6 ps, and flat timing with the top's clock drivers reads hold
-# inside a block a few picoseconds worse than the block alone.
-set hold_margin 10
+# inside a block a few picoseconds worse than the block alone. With the
+# register files fed at the registers' median arrival, routing took 8 ps
+# from a scan hop repaired to 10 ps at the tree step (sign-off then read
+# +0.03 ps in the base and -0.14 ps in the ECO slice).
+set hold_margin 14
 
 # The shift mode gives the inputs no hold budget, against 30 ps in function,
 # and the flops' D inputs keep their hold checks while they shift.
