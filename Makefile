@@ -157,7 +157,7 @@ $(ECO_DESIGNS) &: $(ECO_TREE).sha256
 # The slice's chains are held to the record of the ECO stage, which joins
 # the new flops to them.
 ECO_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco \
-	check-top-frozen check-top-frozen-bad
+	check-top-frozen check-top-frozen-bad check-handoff-bad
 ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_obe_eco/final \
 	CHECKS_OUT=build/checks_eco FLAT_OUT=build/checks_eco/flat CHECK_SLICE_LEF=build/obe_slice_eco/views/obe_slice.lef \
 	CHECK_TOP_REPORT=build/signoff_full/aboyne_obe_eco/report.json CHECK_SLICE_REPORT=build/signoff_full/obe_slice_eco/report.json \

@@ -5,15 +5,19 @@ The chip takes ``aboyne_obe`` as one hard block. The block holds the four
 order-table macros and four placed copies of the hardened slice
 ``obe_slice``, which the chip never sees on its own. It runs on ``clk`` at
 0.943 ns and ``reg_clk`` at 4.0 ns from one 0.63 V supply (VDD and VSS).
-``make handoff`` collects what the chip needs in ``build/handoff``: the GDS,
-DEF and netlist of both levels, their abstract LEF, their Liberty and SPEF at
-SS, TT and FF, the constraints of both modes, a checksum manifest and the
-commit.
+``make handoff`` collects what the chip needs in ``build/handoff``, one
+folder for each revision (``base`` and ``eco``) and in it one for each level:
+the GDS, DEF, routed database and netlist, the abstract LEF, Liberty and SPEF
+at SS, TT and FF, the constraints of both modes, and the whole sign-off
+run's report with its setup, hold, slew, capacitance and period reports for
+every mode and corner and its IR logs and voltage maps. It refuses a report
+that was not made on the files beside it, and ends with a checksum manifest
+and the commit.
 
 The ports are defined in the interface specification, and the budgets behind
 the figures here are derived in the specification. Sign-off figures come from
-the fifth whole sign-off runs (``make signoff SIGNOFF_FLAGS=--record`` on the
-layout scripts of ``b1277f7``) unless another run is named.
+the sixth whole sign-off runs (run record "Sixth whole sign-off runs")
+unless another run is named.
 
 Outline and layers
 ------------------
@@ -127,16 +131,20 @@ is matched to the neighbouring blocks.
 ========= ============ ========== =========================================
 Corner    Insertion    Skew       Run
 ========= ============ ========== =========================================
-SS        543.0 ps     139.4 ps   flat clock check, fifth whole sign-off
-FF        339.2 ps     78.9 ps    flat clock check, fifth whole sign-off
+SS        528.1 ps     54.9 ps    flat clock check, sixth whole sign-off
+FF        319.7 ps     36.5 ps    flat clock check, sixth whole sign-off
 limit     595 ps       100 ps
 ========= ============ ========== =========================================
 
-The insertion column gives the latest arrival. The earliest, 403.6 ps at SS
-and 260.3 ps at FF, is at register file clock pins inside the slices, which
-is why the skew at SS exceeds its limit. Over registers alone the skew is
-80.5 ps at SS and 41.9 ps at FF. This is open (run record "Fifth whole
-sign-off runs").
+The insertion column gives the latest arrival. The skew counts every
+register and the clock pins of every macro, the slices' register files
+among them. At SS the registers arrive from 481.8 to 528.1 ps and the macro
+clock pins from 473.2 to 515.0 ps; at FF from 290.9 to 319.7 ps and from
+283.2 to 317.1 ps. Each register file's clock buffer is fed from the slice
+tree's net that brings it nearest the registers' median arrival (run record
+"Flat clock skew: the register files' clock feeds"). The ECO revision's
+figures differ by at most 0.2 ps (SS 528.1 and 54.9 ps, FF 319.9 and
+36.7 ps).
 
 ``reg_clk`` enters on the south edge and clocks only the register port's
 front and its synchronizers, 85 flip-flops. It has no insertion target. The
@@ -305,20 +313,25 @@ level quantity sum below zero            wraps, counted in            written as
                                          ``OVERFLOW_COUNT``           ``OVERFLOW_COUNT``
 execute that would go below zero         sets no flag                 also sets ``CLAMPED``
 ``SLICE_STATUS``                         reads 0                      [0] ``CLAMPED``
-slice logic                              frozen RTL                   132 cells added, none moved,
-                                                                      nine flip-flops among them
+slice logic                              frozen RTL                   129 cells added, none moved,
+                                                                      nine flip-flops among them;
+                                                                      30 base cells take their SLVT
+                                                                      twins in place
 scan                                     as in Test                   the new flip-flops join the
                                                                       chains ahead of their peers
 macros, clock tree, other placement      as built                     kept from the base
+``op_data[1:0]`` at each slice           unread                       read by a register at the pin
+top layout, LEF and Liberty              as built                     layout and LEF as in the base;
+                                                                      Liberty with the ECO slice
 ======================================== ============================ ==============================
 
 The specification gives the clamp's rule and its example (ECO revision).
-The ECO revision is not signed off. Its slice misses setup by 9.7 ps at SS
-into the accumulate registers, and at its top the slices' ``op_data[1:0]``
-pins, which the base slice leaves unread and the frozen top drives with
-minimum inverters, see 0.30 to 0.32 ns of slew against a limit of 0.21 to
-0.22 ns (run record "ECO revision"). Every other figure in this note is the
-base revision's, which is signed off.
+The base top drives each slice's ``op_data[1:0]``, which the base slice
+leaves unread, with a minimum inverter. The ECO slice reads them through a
+register placed at the pins, so the pins load 0.89 to 0.95 fF at SS and their
+slew at the top stays within the limit (run record "ECO closure: setup at
+the accumulate and slew at op_data[1:0]"). The sign-off state of each
+revision is in the sign-off figures below.
 
 Rebuilding
 ----------
@@ -333,8 +346,10 @@ Target                    Result
 ``make signoff``          both levels laid out to GDS with their views, the whole
                           sign-off run of each and the project's own checks
                           (``SIGNOFF_FLAGS=--record`` records the figures)
-``make handoff``          the hand-off folder of the base revision
-``make handoff-eco``      the hand-off folder of the ECO revision
+``make handoff``          the hand-off folders of both revisions, ``build/handoff/base``
+                          and ``build/handoff/eco``, each with its levels' files and
+                          the timing and IR reports of their whole sign-off runs
+``make handoff-eco``      the ECO revision's folder alone
 ``make eco-tree``         a copy of the sources with the ECO's patches applied
 ``make synth-slice-eco``  the changed slice synthesized with the base's settings
 ``make equiv-slice-eco``  the changed slice's netlist proved equal to its RTL

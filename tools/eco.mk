@@ -184,23 +184,16 @@ check-clamp-eco: $(ECO_SLICE_LAYOUT)/views/obe_slice_SS.lib
 	python3 checks/clamp_reserve.py $(CLAMP_TRIAL)/routed/acc_result.txt $(ECO_CLAMP)/routed/acc_result.txt \
 		$(CLAMP_TRIAL)/routed/acc_result.txt
 
-# Hand-off of the ECO revision, beside the base's: both levels' GDS, DEF,
-# netlists, views with SPEF at SS, TT and FF, the constraints, and the whole
-# sign-off reports with their timing and IR figures
-HANDOFF_ECO = build/handoff_eco
-HANDOFF_ECO_FILES = $(ECO_TOP_LAYOUT)/final/aboyne_obe.gds $(ECO_TOP_LAYOUT)/final/aboyne_obe.def $(ECO_TOP_LAYOUT)/final/aboyne_obe.v \
-	$(ECO_TOP_LAYOUT)/final/aboyne_obe.odb $(ECO_TOP_VIEWS) $(foreach corner,SS TT FF,$(ECO_TOP_LAYOUT)/views/aboyne_obe_$(corner).spef) \
-	$(ECO_SLICE_LAYOUT)/final/obe_slice.gds $(ECO_SLICE_LAYOUT)/final/obe_slice.def $(ECO_SLICE_LAYOUT)/final/obe_slice.v \
-	$(ECO_SLICE_LAYOUT)/final/obe_slice.odb $(ECO_SLICE_VIEWS) $(foreach corner,SS TT FF,$(ECO_SLICE_LAYOUT)/views/obe_slice_$(corner).spef) \
-	constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc constraints/obe_slice_func.sdc constraints/obe_slice_shift.sdc
+# Hand-off of the ECO revision, beside the base's in build/handoff: both
+# levels' files and the reports of their whole ECO sign-off runs
+HANDOFF_ECO_FILES = $(addprefix aboyne_obe:,$(ECO_TOP_LAYOUT)/final/aboyne_obe.gds $(ECO_TOP_LAYOUT)/final/aboyne_obe.def \
+	$(ECO_TOP_LAYOUT)/final/aboyne_obe.v $(ECO_TOP_LAYOUT)/final/aboyne_obe.odb $(ECO_TOP_VIEWS) \
+	$(foreach corner,SS TT FF,$(ECO_TOP_LAYOUT)/views/aboyne_obe_$(corner).spef) constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc) \
+	$(addprefix obe_slice:,$(ECO_SLICE_LAYOUT)/final/obe_slice.gds $(ECO_SLICE_LAYOUT)/final/obe_slice.def \
+	$(ECO_SLICE_LAYOUT)/final/obe_slice.v $(ECO_SLICE_LAYOUT)/final/obe_slice.odb $(ECO_SLICE_VIEWS) \
+	$(foreach corner,SS TT FF,$(ECO_SLICE_LAYOUT)/views/obe_slice_$(corner).spef) constraints/obe_slice_func.sdc constraints/obe_slice_shift.sdc)
 
 .PHONY: handoff-eco
 handoff-eco: eco-slice eco-top
-	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO)/reports
-	cp $(HANDOFF_ECO_FILES) $(HANDOFF_ECO)/
-	for level in obe_slice_eco aboyne_obe_eco; do \
-	  test -f build/signoff_full/$$level/report.json || { echo "handoff-eco: no whole sign-off report of $$level"; exit 1; }; \
-	  cp build/signoff_full/$$level/report.json $(HANDOFF_ECO)/reports/$$level.json; done
-	cd $(HANDOFF_ECO) && sha256sum $(notdir $(HANDOFF_ECO_FILES)) reports/*.json > MANIFEST.sha256
-	git rev-parse HEAD > $(HANDOFF_ECO)/COMMIT
-	@echo "handoff-eco: $(words $(HANDOFF_ECO_FILES)) files and 2 reports in $(HANDOFF_ECO)"
+	python3 tools/handoff.py --out $(HANDOFF)/eco $(addprefix --file ,$(HANDOFF_ECO_FILES)) \
+		--report obe_slice:build/signoff_full/obe_slice_eco --report aboyne_obe:build/signoff_full/aboyne_obe_eco

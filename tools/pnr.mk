@@ -244,25 +244,32 @@ TOP_VIEWS = $(TOP_LAYOUT)/views/aboyne_obe.lef $(foreach corner,SS TT FF,$(TOP_L
 # Hand-off to integration: both levels' GDS, netlists, views, parasitics and
 # constraints, with a manifest of checksums
 HANDOFF = build/handoff
-HANDOFF_FILES = $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_LAYOUT)/final/aboyne_obe.def $(TOP_LAYOUT)/final/aboyne_obe.v \
-	$(TOP_LAYOUT)/final/aboyne_obe.odb $(SLICE_LAYOUT)/final/obe_slice.odb \
-	$(TOP_VIEWS) $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/aboyne_obe_$(corner).spef) \
-	$(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_LAYOUT)/final/obe_slice.def $(SLICE_LAYOUT)/final/obe_slice.v \
-	$(SLICE_ROUTED_VIEWS) $(foreach corner,SS TT FF,$(SLICE_LAYOUT)/views/obe_slice_$(corner).spef) \
-	constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc constraints/obe_slice_func.sdc constraints/obe_slice_shift.sdc
+HANDOFF_BASE_FILES = $(addprefix aboyne_obe:,$(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_LAYOUT)/final/aboyne_obe.def \
+	$(TOP_LAYOUT)/final/aboyne_obe.v $(TOP_LAYOUT)/final/aboyne_obe.odb $(TOP_VIEWS) \
+	$(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/aboyne_obe_$(corner).spef) constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc) \
+	$(addprefix obe_slice:,$(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_LAYOUT)/final/obe_slice.def \
+	$(SLICE_LAYOUT)/final/obe_slice.v $(SLICE_LAYOUT)/final/obe_slice.odb $(SLICE_ROUTED_VIEWS) \
+	$(foreach corner,SS TT FF,$(SLICE_LAYOUT)/views/obe_slice_$(corner).spef) constraints/obe_slice_func.sdc constraints/obe_slice_shift.sdc)
 
 views-top: $(TOP_VIEWS)
 
-handoff: $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_VIEWS) $(SLICE_ROUTED_VIEWS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	mkdir -p $(HANDOFF)/reports
-	for level in obe_slice aboyne_obe; do \
-	  test -f build/signoff_full/$$level/report.json || { echo "handoff: no whole sign-off report of $$level"; exit 1; }; \
-	  cp build/signoff_full/$$level/report.json $(HANDOFF)/reports/$$level.json; done
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) reports/*.json > MANIFEST.sha256
-	git rev-parse HEAD > $(HANDOFF)/COMMIT
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+# Hand-off of both revisions, one folder each: every level's GDS, DEF,
+# database, netlist, LEF, Liberty and SPEF at SS, TT and FF, its constraints
+# by mode, and the timing and IR reports of its whole sign-off run, which
+# must be of these very files (tools/handoff.py).
+.PHONY: handoff handoff-base check-handoff-bad
+handoff: handoff-base handoff-eco
+
+handoff-base: $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_VIEWS) $(SLICE_ROUTED_VIEWS)
+	python3 tools/handoff.py --out $(HANDOFF)/base $(addprefix --file ,$(HANDOFF_BASE_FILES)) \
+		--report obe_slice:build/signoff_full/obe_slice --report aboyne_obe:build/signoff_full/aboyne_obe
+
+# The base slice's files with the ECO slice's report must be refused.
+check-handoff-bad:
+	python3 tools/handoff.py --out build/handoff_bad $(addprefix --file ,$(filter obe_slice:%,$(HANDOFF_BASE_FILES))) \
+		--report obe_slice:build/signoff_full/obe_slice_eco > build/handoff_bad.log 2>&1; test $$? -ne 0
+	grep -q "obe_slice: the report does not name the level's GDS among its inputs" build/handoff_bad.log
+	@echo "check-handoff-bad: a report of another layout is refused"
 
 cts-top: $(TOP_LAYOUT)/cts/aboyne_obe.odb
 groute-top: $(TOP_LAYOUT)/groute/aboyne_obe.odb
