@@ -268,8 +268,13 @@ plan and the flow. Each was settled by a run or a test.
        Flat clock skew with their pins is 139.4 ps at SS, over the limit of
        100 ps, while sign-off's skew over registers passes.
      - serious
-     - Open: the feed net is to be chosen by arrival time.
-     - ``make check-clock-flat``, ``signoff/pending``
+     - Each register file's buffer is fed from the tree net that brings its
+       pins nearest the registers' median arrival, measured on the placed
+       wires (``flow/common/macro_clock.tcl``). Flat skew is 54.9 ps at SS
+       and 36.5 ps at FF in the sixth runs; the slice's hold margin rose to
+       14 ps for the skew that routing then moved.
+     - ``make check-clock-flat``, run record "Flat clock skew: the register
+       files' clock feeds"
    * - C7
      - The clamp's reserve was taken from a trial netlist of the changed
        loop. Synthesis maps it afresh, and on the frozen netlist the trial
@@ -328,11 +333,12 @@ because the loop starts at a macro with a typical view only.
        their limit of 178 to 184 ps and the inverters' 320 ps. The frozen top
        can't be buffered.
      - major
-     - The ECO places ``op_q[1:0]`` among the other pin registers and adds an
-       input buffer beside each pin, as the base has for ``op_data[2]``, so
-       that the pins keep the specification's port budget of a buffer and
-       about 20 um of wire before the first register.
-     - sign-off of ``aboyne_obe_eco`` (electrical), not run yet
+     - The ECO places ``op_q[1:0]`` at their pins, on the nearest leaf of
+       the free clock, so that each pin loads 0.89 to 0.95 fF at SS in the
+       ECO slice's view. A first placement among their loads gave 22.2 fF
+       and failed the ECO top's slew check (0.298 ns against 0.231 ns).
+     - sign-off of ``aboyne_obe_eco`` (electrical passes), run record "ECO
+       closure: setup at the accumulate and slew at op_data[1:0]"
    * - E2
      - ``make check-clamp-reserve`` takes the clamp's delay as the drop in
        worst accumulate slack from the base netlist to a separately
@@ -350,8 +356,11 @@ because the loop starts at a macro with a typical view only.
        routed ECO (44 ps from the figures above), with ``acc_clamp`` among
        the endpoints, and the base is closed with that slack at the
        accumulate. Otherwise the ECO stage can swap the LVT carry cells of
-       the loop to SLVT in place, which ``[frozen]`` placement allows.
-     - ``make check-clamp-eco``, sign-off of ``obe_slice_eco`` (slack)
+       the loop to SLVT in place, which ``[frozen]`` placement allows. The
+       stage now does the latter (30 base cells in the sixth runs), and the
+       register files' clock feeds raised the base's slack there.
+     - ``make check-clamp-eco``, sign-off of ``obe_slice_eco`` (slack passes
+       in the sixth runs)
    * - E3
      - The ECO stage repairs timing while every fill cell is still placed.
        The repair finds 743 to 859 sites short and leaves its cells

@@ -361,18 +361,25 @@ Target                    Result
 Sign-off figures
 ----------------
 
-Both levels of the base revision gave SIGNOFF PASS in the fifth whole sign-off runs.
+The sixth whole sign-off runs (run record "Sixth whole sign-off runs") gave
+SIGNOFF PASS for both levels of the base revision and for the ECO slice.
+The ECO top's run is open on one item alone: sign-off's frozen check refuses
+a start layout equal to the final one, which the ECO top's own layout is;
+``make check-top-frozen`` compares the files and passes.
 
-=================================== ============== ==============
-Figure                              ``obe_slice``  ``aboyne_obe``
-=================================== ============== ==============
-die area                            13,716 um2     102,654 um2
-cell area after routing             5,235 um2      3,095 um2
-setup slack, func at SS             +23.0 ps       +99.0 ps
-hold slack at FF                    +9.0 ps        +14.0 ps
-power, workload at SS               83.1 mW        375.1 mW
-=================================== ============== ==============
+=================================== ============== ============== ============== ==============
+Figure                              ``obe_slice``  ``aboyne_obe`` ECO slice      ECO top
+=================================== ============== ============== ============== ==============
+die area                            13,716 um2     102,654 um2    13,716 um2     102,654 um2
+cell area after routing             5,236 um2      2,997 um2      5,251 um2      2,997 um2
+setup slack, func at SS             +25.8 ps       +40.4 ps       +25.7 ps       +40.4 ps
+hold slack at FF                    +12.6 ps       +14.9 ps       +11.2 ps       +14.9 ps
+IR drop, VDD                        0.68%          1.81%          0.68%          1.81%
+power, workload at SS               83.0 mW        374.9 mW       83.0 mW        374.8 mW
+=================================== ============== ============== ============== ==============
 
 The top's cell area is that of its own cells, and its power includes the
-slices. The testbench's latency run measured 16 cycles from feed word to record
-against the limit of 18, and 1,000 messages accepted per 1,000 cycles.
+slices. The power rests on the macros' typical views and is an estimate.
+The testbench's latency run measured 16 cycles from feed word to record
+against the limit of 18, and 1,000 messages accepted per 1,000 cycles, in
+both revisions.

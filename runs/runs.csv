@@ -34,3 +34,15 @@ slice-route-5,obe_slice,detailed route,8.6,0.0,9.1,725,0,13207,57.4,28045,runs/s
 slice-signoff-5,obe_slice,whole sign-off,23.00,not given,9.00,not run,0,13207,57.4,28045,runs/signoff_5.rst
 top-route-5,aboyne_obe,detailed route,74.3,0.0,13.7,1,0,101181,70.9,20605,runs/signoff_5.rst
 top-signoff-5,aboyne_obe,whole sign-off,99.00,not given,14.00,not run,0,101181,70.9,20605,runs/signoff_5.rst
+eco-5-start,obe_slice_eco,ECO stage on the fifth base (flow timing after final),-14.6,-19.0,9.3,not run,0,13207,not given,not given,runs/eco_closure.rst
+eco-twins-2,obe_slice_eco,ECO stage with SLVT twins (flow timing after final),-0.2,-0.2,9.3,not run,0,13207,not given,not given,runs/eco_closure.rst
+eco-centre,obe_slice_eco,ECO stage with one pull a net (flow timing after final),2.6,0.0,9.4,not run,0,13207,not given,not given,runs/eco_closure.rst
+eco-pin-2,obe_slice_eco,ECO stage with pin registers at their pins (flow timing after final),2.1,0.0,9.5,not run,0,13207,not given,not given,runs/eco_closure.rst
+slice-clock-trial,obe_slice,detailed route with timed register file feeds (scratch),10.9,0.0,2.0,not given,0,13207,not given,not given,runs/flat_clock.rst
+slice-route-6,obe_slice,detailed route,12.4,0.0,12.8,713,0,13207,57.4,27999,runs/signoff_6.rst
+slice-signoff-6,obe_slice,whole sign-off,25.75,not given,12.60,not run,0,13207,57.4,27999,runs/signoff_6.rst
+top-route-6,aboyne_obe,detailed route,30.3,0.0,14.9,1,0,101181,70.8,19571,runs/signoff_6.rst
+top-signoff-6,aboyne_obe,whole sign-off,40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_6.rst
+eco-slice-route-6,obe_slice_eco,ECO stage (flow timing after final),10.1,0.0,11.3,not run,0,13207,not given,not given,runs/signoff_6.rst
+eco-slice-signoff-6,obe_slice_eco,whole sign-off,25.74,not given,11.16,not run,0,13207,not given,not given,runs/signoff_6.rst
+eco-top-signoff-6,aboyne_obe_eco,whole sign-off (open: frozen tool row),40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_6.rst
