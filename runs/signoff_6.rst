@@ -74,3 +74,25 @@ All pass but the trial-netlist clamp reserve, which stays a listed miss
 (``signoff/pending``). The bad cases of every own check failed as they must
 (``make checks-layout-bad checks-sim-bad check-clamp-reserve-bad``,
 ``check-top-frozen-bad``, ``check-handoff-bad``).
+
+Release runs
+------------
+
+``signoff run -j 4 --release`` on the same layouts, after the record::
+
+  SIGNOFF PASS obe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aboyne_obe: 31 passed; not applicable: frozen, antenna, faults
+  SIGNOFF PASS obe_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF FAIL aboyne_obe_eco (not signed off): 31 passed; failed: frozen; not applicable: antenna, faults
+  ERROR frozen       0 of 1 items passed, 4 s
+          error run: frozen.start is the final layout itself [open: tool: ...]
+
+The release bars compare each run's figures with runs/signoff.csv
+(``record`` passed in all four) and fail what a plain run leaves open, so
+the ECO top's one open item, the ``tool:`` row on the frozen check, fails
+its release run. Nothing else is open at any level of either revision.
+
+``make handoff`` then built ``build/handoff/base`` and ``build/handoff/eco``
+from these reports (about 510 MB each). The ECO folder carries
+``OPEN_ITEMS.txt`` with the frozen item, since ``tools/handoff.py`` takes a
+failed release run only where every unmet item stands on a ``tool:`` row.

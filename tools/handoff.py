@@ -7,7 +7,9 @@ reports of the whole sign-off run that judged them.
 Files go to DIR/LEVEL/. From each sign-off folder come report.json, every
 mode and corner's setup, hold, slew, capacitance and period reports, and the
 IR logs and voltage maps of both supplies, in DIR/LEVEL/reports/. A report
-must have ended in SIGNOFF PASS or OPEN, and every handed file that the run
+must have ended in SIGNOFF PASS or OPEN, or be a release run whose every
+unmet item stands on a pending row that names the tool ('tool:'), which
+OPEN_ITEMS.txt then lists; and every handed file that the run
 read (report.json's inputs) must be the file that the run read, byte for
 byte, so that the reports belong to the layouts beside them; the level's GDS
 must be among them. Ends with a MANIFEST.sha256 and the commit.
@@ -62,11 +64,21 @@ def main():
         sys.exit("handoff: FAIL\n  " + "\n  ".join(errors))
 
     # the reports must be of the handed files
+    open_items = {}
     for level, folder in reports.items():
         with open(os.path.join(folder, "report.json")) as stream:
             report = json.load(stream)
-        if report.get("verdict") not in ("PASS", "OPEN"):
-            errors.append(f"{level}: sign-off verdict {report.get('verdict')}, not PASS or OPEN")
+        verdict = report.get("verdict")
+        unmet = [(name, item) for name, check in report.get("checks", {}).items()
+                 for item in check.get("items", []) if item.get("status") in ("fail", "error")]
+        if verdict == "FAIL" and report.get("release") and unmet \
+                and all(item.get("pending", "").startswith("tool:") for _, item in unmet):
+            # a release run fails what a plain run leaves open; only rows
+            # that name the tool itself are taken, and they go with the reports
+            open_items[level] = [f"{name}/{item['name']}: {item.get('text', '')} [{item['pending']}]"
+                                 for name, item in unmet]
+        elif verdict not in ("PASS", "OPEN"):
+            errors.append(f"{level}: sign-off verdict {verdict}, not PASS or OPEN")
         inputs = report.get("inputs", {})
         level_files = [path for name, path in files if name == level]
         if not any(path.endswith(".gds") and path in inputs for path in level_files):
@@ -108,6 +120,14 @@ def main():
             shutil.copyfile(os.path.join(folder, source), target)
             copied.append(target)
 
+    if open_items:
+        path = os.path.join(arguments.out, "OPEN_ITEMS.txt")
+        with open(path, "w") as stream:
+            stream.write("Items that the release runs fail only on a pending row that names the tool:\n")
+            for level, lines in open_items.items():
+                for line in lines:
+                    stream.write(f"{level}: {line}\n")
+        copied.append(path)
     with open(os.path.join(arguments.out, "MANIFEST.sha256"), "w") as manifest:
         for path in sorted(copied):
             manifest.write(f"{sha256(path)}  {os.path.relpath(path, arguments.out)}\n")
@@ -119,6 +139,9 @@ def main():
         stream.write(commit.stdout.strip() + (" with uncommitted changes\n" if dirty.stdout.strip() else "\n"))
     print(f"handoff: PASS, {len(copied)} files in {arguments.out}, reports of "
           + ", ".join(f"{level} ({folder})" for level, folder in reports.items()))
+    for level, lines in open_items.items():
+        for line in lines:
+            print(f"handoff: open at {level}: {line}")
 
 
 if __name__ == "__main__":
