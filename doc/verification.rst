@@ -526,6 +526,8 @@ Target                   Inputs                                               Ti
 ``check-utilization``    the slice's floorplan, the top's routed DEF, the     2 s
                          slice's routed LEF
 ``check-ir-split``       ``build/signoff_full/<level>/report.json``           1 s
+``check-wires-over-slices`` the top's routed DEF and the slice's routed LEF   2 s
+``check-model-exceptions`` the top's routed database and the slice's views    20 s
 ``checks-layout``        all of the above
 ``checks-layout-bad``    every check on its bad case                          30 s
 ======================== ==================================================== ========
@@ -555,7 +557,30 @@ utilization and channels       ``slice_floorplan_sparse.def`` (the macros and tw
                                ``slice_outline.lef``. It must fail on both counts.
 IR drop split                  ``ir_report_over.json``, 1.62% on VDD, named for both levels. It
                                must fail on the slice's share and on the sum.
+wires over the slices          ``wire_over_slice.def`` with ``slice_outline.lef``: 140.7 um of M6
+                               over ``u_slice0`` must fail.
+timing model exceptions        the top's constraints with ``model_exception_port.sdc`` appended,
+                               a ``-to`` exception on ``trig_valid``: it must fail on that port.
 ============================== ===================================================================
+
+Timing model exceptions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` leaves out exceptions written with ``-through`` or
+``-to``. ``flow/aboyne_obe/model_exceptions.tcl`` reads each such exception
+of the top's functional constraints back as a path query on the routed top,
+with all of them taken out of the constraints (a false path would hide the
+paths it names), and fails if a path starts or ends at a port, where the
+model's arcs lie, or if an endpoint reaches the search's cap of 200 paths.
+
+Hand-off
+~~~~~~~~
+
+``tools/handoff.py`` refuses a sign-off report whose inputs are not the
+files it hands over, or whose verdict is neither PASS nor OPEN (a release
+run that fails only on ``tool:`` rows is taken, and its items listed).
+``make check-handoff-bad`` hands the base slice with the ECO slice's report
+and must be refused.
 
 What these checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
