@@ -153,6 +153,13 @@ $(ECO_DESIGNS) &: $(ECO_TREE).sha256
 
 -include tools/eco.mk
 
+# The ECO slice's final stage writes its database and netlist beside the DEF,
+# and the ECO top's GDS step copies the base top's files beside its GDS. These
+# rules stand here because tools/eco.mk is an input of the ECO stage.
+$(ECO_SLICE_LAYOUT)/final/obe_slice.odb $(ECO_SLICE_LAYOUT)/final/obe_slice.v: $(ECO_SLICE_LAYOUT)/final/obe_slice.def ;
+$(ECO_TOP_LAYOUT)/final/aboyne_obe.def $(ECO_TOP_LAYOUT)/final/aboyne_obe.odb $(ECO_TOP_LAYOUT)/final/aboyne_obe.v: \
+	$(ECO_TOP_LAYOUT)/final/aboyne_obe.gds ;
+
 # ECO revision: both levels' whole runs, then the own checks on its layouts.
 # The slice's chains are held to the record of the ECO stage, which joins
 # the new flops to them.

@@ -91,6 +91,9 @@ $(SLICE_LAYOUT)/final/inputs.sum: $(SLICE_LAYOUT)/route/obe_slice.odb $(SLICE_SD
 $(SLICE_LAYOUT)/final/obe_slice.def: $(SLICE_LAYOUT)/final/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/final.tcl
 
+# The final stage writes the database and netlist beside the DEF.
+$(SLICE_LAYOUT)/final/obe_slice.odb $(SLICE_LAYOUT)/final/obe_slice.v: $(SLICE_LAYOUT)/final/obe_slice.def ;
+
 $(SLICE_LAYOUT)/gds/inputs.sum: $(SLICE_LAYOUT)/final/obe_slice.def flow/common/merge_gds.py FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/final/obe_slice.gds: $(SLICE_LAYOUT)/gds/inputs.sum
@@ -225,6 +228,8 @@ $(TOP_LAYOUT)/final/inputs.sum: $(TOP_LAYOUT)/route/aboyne_obe.odb $(TOP_SDC) fl
 	$(STAMP)
 $(TOP_LAYOUT)/final/aboyne_obe.def: $(TOP_LAYOUT)/final/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/final.tcl
+
+$(TOP_LAYOUT)/final/aboyne_obe.odb $(TOP_LAYOUT)/final/aboyne_obe.v: $(TOP_LAYOUT)/final/aboyne_obe.def ;
 
 $(TOP_LAYOUT)/gds/inputs.sum: $(TOP_LAYOUT)/final/aboyne_obe.def $(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_ROUTED_VIEWS) flow/common/merge_gds.py FORCE
 	$(STAMP)
