@@ -96,3 +96,26 @@ its release run. Nothing else is open at any level of either revision.
 from these reports (about 510 MB each). The ECO folder carries
 ``OPEN_ITEMS.txt`` with the frozen item, since ``tools/handoff.py`` takes a
 failed release run only where every unmet item stands on a ``tool:`` row.
+
+From a clean checkout
+---------------------
+
+Two fresh clones, each with an empty ``build/``, ran ``make signoff`` and
+``make signoff-eco`` side by side (scripts of ``51b593c``, then ``f02c0bf``
+for the ECO, whose first try stopped at once because no rule made the base
+slice's final netlist). Every layout was built from synthesis on, and every
+sign-off run compared its figures with runs/signoff.csv::
+
+  SIGNOFF PASS obe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS aboyne_obe: 30 passed; not applicable: lock, frozen, antenna, faults
+  signoff: 9 passed, 1 failed            (check-clamp-reserve, the listed miss)
+  SIGNOFF PASS obe_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN aboyne_obe_eco (not signed off): 30 passed; open: frozen; not applicable: lock, antenna, faults
+  signoff-eco: 10 passed, 1 failed       (check-handoff-bad, see below)
+
+``record`` passed in all four (16 and 17 figures within 2%), and the own
+checks gave the figures above to the tenth of a picosecond. ``lock`` has
+nothing to compare in a clone outside the project's home. In the ECO clone
+``check-handoff-bad`` failed for the wrong reason: the base slice's GDS,
+which it hands over, had not been built there. The target now builds the
+files it hands, and in that clone it then passed.

@@ -270,7 +270,7 @@ handoff-base: $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_VIEWS) $(SLICE_ROUTED_VIE
 		--report obe_slice:build/signoff_full/obe_slice --report aboyne_obe:build/signoff_full/aboyne_obe
 
 # The base slice's files with the ECO slice's report must be refused.
-check-handoff-bad:
+check-handoff-bad: $(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_ROUTED_VIEWS)
 	python3 tools/handoff.py --out build/handoff_bad $(addprefix --file ,$(filter obe_slice:%,$(HANDOFF_BASE_FILES))) \
 		--report obe_slice:build/signoff_full/obe_slice_eco > build/handoff_bad.log 2>&1; test $$? -ne 0
 	grep -q "obe_slice: the report does not name the level's GDS among its inputs" build/handoff_bad.log
