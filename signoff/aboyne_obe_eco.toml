@@ -109,12 +109,14 @@ names = [
 reason = "the feed word bits that no message field uses are ignored, as the interface specification states"
 
 # The top's own RTL and layout do not change. Only the slices' views and GDS
-# are those of the ECO revision.
+# are those of the ECO revision, so the top's DEF is the base's file for file.
+# The frozen check refuses a DEF start equal to the layout that it judges, so
+# the start is the base top's routed netlist, and make check-top-frozen
+# compares the DEF (placement, wires, pins and outline) byte for byte.
 [frozen]
-start = "build/aboyne_obe/final/aboyne_obe.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "The clamp lies inside the slices, whose pins, outline and abstract stay as in the base, so every cell and wire of the top stays in place."
+start = "build/aboyne_obe/final/aboyne_obe.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "The clamp lies inside the slices, whose pins, outline and abstract stay as in the base, so the top keeps every port, cell, connection and clock tree sink of the base. Placement, wires, pins and outline need a DEF start, which equals this layout; make check-top-frozen compares the DEF and netlist with the base top's byte for byte instead."
 
 # The ECO top's abstract and timing models as handed to chip integration,
 # checked against the views that this layout gives

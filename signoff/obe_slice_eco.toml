@@ -84,11 +84,17 @@ except = [
 ]
 reason = "The clamp adds the CLAMPED flag and its set logic. The operation kind, whose bits the base synthesis dropped as unread, is now carried from the pin register through the ingress queue to the accumulate. The new gates of the changed acc_result[23:0] and cfg_rdata[0] cones are placed beside the cells they join, and _27569_, the base gate that drove cfg_rdata[0], drives nothing once the new cone takes its place and is removed."
 
-# size of the change in each slice
+# size of the change in each slice: the specification bounds cells added and
+# moved together
 [[goal]]
 figure = "cells_added"
 max = 200
 
 [[goal]]
 figure = "cells_moved"
+max = 200
+
+[[goal]]
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
 max = 200
