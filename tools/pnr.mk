@@ -116,6 +116,7 @@ views-slice: $(SLICE_ROUTED_VIEWS)
 picture-routed-slice: $(SLICE_LAYOUT)/final/obe_slice.def
 	@mkdir -p runs/img
 	PICTURE_DEF=$< PICTURE_PNG=runs/img/obe_slice_routed.png $(PICTURE_RUN) flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=runs/img/obe_slice_clock.png PICTURE_VIEW=clock $(PICTURE_RUN) flow/common/picture.tcl
 
 $(SLICE_LAYOUT)/abstract/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/abstract.tcl $(SLICE_SETTINGS) FORCE
 	$(STAMP)
@@ -285,6 +286,8 @@ gds-top: $(TOP_LAYOUT)/final/aboyne_obe.gds
 picture-routed-top: $(TOP_LAYOUT)/final/aboyne_obe.def
 	@mkdir -p runs/img
 	PICTURE_DEF=$< PICTURE_PNG=runs/img/aboyne_obe_routed.png PICTURE_LEFS=$(SLICE_LAYOUT)/views/obe_slice.lef \
+		$(PICTURE_RUN) flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=runs/img/aboyne_obe_clock.png PICTURE_LEFS=$(SLICE_LAYOUT)/views/obe_slice.lef PICTURE_VIEW=clock \
 		$(PICTURE_RUN) flow/common/picture.tcl
 
 floorplan-top: $(TOP_LAYOUT)/floorplan/aboyne_obe.odb
