@@ -143,3 +143,96 @@ check-xprop-bad: $(SIMS_CELLS)
 	@echo "check-xprop-bad: the simulation failed on the unreset acknowledge, as it must"
 
 checks-sim-bad: check-scan-slice-bad check-scan-top-bad check-xprop-bad
+
+# Flow-control checkers of the testbench (tb/obe_flow_check.sv). Sign-off
+# reads a bind in the bench as a reach inside the design, so the checkers are
+# not among the bench files of the design JSONs. They are built here with
+# poppy's Verilator front end, as sign-off builds the bench, with the bench,
+# the RTL of design.json and the kit's cell models, and every run of
+# design.json must pass
+# with no checker error. The backpressure run, which holds the full-FIFO phase,
+# must show the FIFO full, held full and full at each write position, and the
+# queue at two with every record reserved.
+#
+# check-flow-asserts-bad builds the bench again from a copy of the RTL with one
+# file edited by a sed script of tests/cases, whose '# expect:' lines give the
+# checker messages that the backpressure run must print. The run must fail as
+# sign-off runs it, with one of them first, and a second run that goes on past
+# errors must print every one.
+
+# FLOW_DESIGN names another design JSON, such as the ECO revision's, whose
+# RTL and bench are then built with FLOW_CHECKERS from the same tree.
+FLOW_DESIGN ?= design.json
+FLOW_DIR ?= $(SIMS_DIR)/flow
+FLOW_CHECKERS ?= tb/obe_flow_check.sv
+FLOW_BAD_DIR = $(SIMS_DIR)/bad/check-flow-asserts
+FLOW_BENCH = python3 -c 'import json, sys; bench = json.load(open("$(FLOW_DESIGN)"))["bench"]; \
+	print("\n".join(bench[sys.argv[1]]) if sys.argv[1] == "plusargs" else " ".join(bench[sys.argv[1]]))'
+FLOW_BENCH_FILES = $(shell $(FLOW_BENCH) files)
+FLOW_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
+FLOW_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(FLOW_DESIGN)"))["clocks"][0]["period_ns"])')
+FLOW_BAD_RUN = +test=backpressure +seed=3 +period_ns=$(FLOW_PERIOD)
+FLOW_BUILD = timeout $(SIMS_TIMEOUT) $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module obe_tb \
+	-j $(SIMS_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
+FLOW_MILESTONES = "trigger FIFO full, 10 of 10 entries" "2 queued with all 10 records reserved" \
+	"FIFO held full 256 cycles" "trigger FIFO full at each of its 10 write positions"
+
+# $(call flow_build,DIR,RTL)
+define flow_build
+	@$(FLOW_BUILD) --Mdir $(1)/obj -o bench $(SIMS_MODELS) $(2) \
+	  $(filter-out $(FLOW_CHECKERS),$(FLOW_BENCH_FILES)) $(FLOW_CHECKERS) > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; echo "check-flow-asserts: the build in $(1) failed"; exit 1; }
+endef
+
+# a run passes when its last line is BENCH PASS and no error was printed
+flow_passed = { ! grep -q "%Error" $(1) && grep -v "^- \|^$$" $(1) | tail -n 1 | grep -qx "BENCH PASS"; }
+
+.PHONY: check-flow-asserts check-flow-asserts-bad
+check-flow-asserts: $(SIMS_CELLS)
+	@test -n "$(FLOW_RTL_FILES)" && test -n "$(FLOW_BENCH_FILES)" || { echo "sims: no files in $(FLOW_DESIGN)"; exit 1; }
+	@test -f $(FLOW_CHECKERS) || { echo "sims: $(FLOW_CHECKERS) is missing"; exit 1; }
+	rm -rf $(FLOW_DIR) && mkdir -p $(FLOW_DIR)
+	$(call flow_build,$(FLOW_DIR),$(FLOW_RTL_FILES))
+	@runs=0; failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log="$(FLOW_DIR)/run.$$name.log"; runs=$$((runs + 1)); \
+	  if timeout 300 $(FLOW_DIR)/obj/bench $$args +period_ns=$(FLOW_PERIOD) > $$log 2>&1 \
+	    && $(call flow_passed,$$log); then \
+	    echo "$$name: $$(grep -m 1 "^run " $$log), $$(grep -c "^FLOW" $$log) checker lines"; \
+	  else failed=$$((failed + 1)); grep -m 3 "%Error\|^ERROR" $$log; echo "$$name: FAIL, $$log"; fi; \
+	done < <($(FLOW_BENCH) plusargs); \
+	test $$runs -gt 0 && test $$failed -eq 0 || { echo "check-flow-asserts: FAIL, $$failed of $$runs runs"; exit 1; }
+	@for milestone in $(FLOW_MILESTONES); do grep "^FLOW .*$$milestone" $(FLOW_DIR)/run.test=backpressure,seed=3.log \
+	  || { echo "check-flow-asserts: FAIL, the backpressure run never showed '$$milestone'"; exit 1; }; done
+	@echo "check-flow-asserts: PASS, every run with the checkers bound into each slice"
+
+# $(call flow_bad,NAME,FILE,SED): the RTL copied, FILE edited by SED
+define flow_bad
+	rm -rf $(FLOW_BAD_DIR)/$(1) && mkdir -p $(FLOW_BAD_DIR)/$(1)/rtl
+	cp $(XPROP_RTL_FILES) $(FLOW_BAD_DIR)/$(1)/rtl/
+	sed -f $(3) $(2) > $(FLOW_BAD_DIR)/$(1)/rtl/$(notdir $(2))
+	@! cmp -s $(2) $(FLOW_BAD_DIR)/$(1)/rtl/$(notdir $(2)) || { echo "check-flow-asserts-bad: $(3) did not apply"; exit 1; }
+	@grep -q "^# expect: " $(3) || { echo "check-flow-asserts-bad: $(3) expects no message"; exit 1; }
+	$(call flow_build,$(FLOW_BAD_DIR)/$(1),$(addprefix $(FLOW_BAD_DIR)/$(1)/rtl/,$(notdir $(XPROP_RTL_FILES))))
+	@if timeout 300 $(FLOW_BAD_DIR)/$(1)/obj/bench $(FLOW_BAD_RUN) > $(FLOW_BAD_DIR)/$(1)/run.log 2>&1 \
+	  && $(call flow_passed,$(FLOW_BAD_DIR)/$(1)/run.log); then \
+	  echo "check-flow-asserts-bad: the run passed $(3)"; exit 1; fi
+	@first=$$(grep -m 1 "%Error" $(FLOW_BAD_DIR)/$(1)/run.log); echo "$(1), as sign-off runs it: $$first"; \
+	  found=0; while read -r message; do case "$$first" in *"$$message"*) found=1;; esac; done \
+	    < <(sed -n "s/^# expect: //p" $(3)); \
+	  test $$found = 1 || { echo "check-flow-asserts-bad: the first error is none of those that $(3) expects"; exit 1; }
+	@timeout 300 $(FLOW_BAD_DIR)/$(1)/obj/bench $(FLOW_BAD_RUN) +verilator+error+limit+1000000 \
+	  > $(FLOW_BAD_DIR)/$(1)/run_on.log 2>&1; \
+	  sed -n "s/^# expect: //p" $(3) | while read -r message; do \
+	    grep -m 1 -F "$$message" $(FLOW_BAD_DIR)/$(1)/run_on.log | grep "%Error" \
+	      || { echo "check-flow-asserts-bad: no error '$$message' on $(3)"; exit 1; }; \
+	  done
+	@echo "$(1): the checkers failed the run on $(3), as they must"
+endef
+
+# The checkers must pass on the RTL first, so that a checker that always
+# fails can't pass here.
+check-flow-asserts-bad: check-flow-asserts
+	$(call flow_bad,link_window_3,rtl/obe_slice.sv,tests/cases/flow_link_window_3.sed)
+	$(call flow_bad,reserve_over,rtl/obe_trigger_fifo.sv,tests/cases/flow_reserve_over.sed)
+	@echo "check-flow-asserts-bad: every flow-control checker failed on its planted fault, as it must"
