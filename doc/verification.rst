@@ -100,6 +100,7 @@ Run                                  What it checks                             
                                      with books kept small so that about one word in seven raises
                                      a record. Then 400 words on each slice in turn that raise a
                                      record every other word, under the same ``trig_ready``.
+                                     Last, the full-FIFO phase in each slice (see below).
 ``+test=forwarding``                 The cases in ``tests/cases/forwarding.txt``, once in each    R2
                                      slice: the review's three adds, one level at distance 1
                                      with every kind, two and three levels at distances 2 and 3,
@@ -216,6 +217,95 @@ so that the bank rule holds none of the three words of a step. A word can
 still be held inside the engine after the port has taken it, which the idle
 cycles at the port then hide, so eight idle cycles come before each step and
 the distances reach the slice as sent.
+
+Full FIFO
+---------
+
+The backpressure run ends by filling each slice's trigger FIFO in turn, as
+the flow control of the interface and of the slice design describes it. Each
+instrument of the slice gets a bid at tick 50 and an ask at tick 60, with the
+spread threshold at 5 and the spread and crossing enabled. Then 1,200 words
+go at one a cycle, in blocks of four adds of an ask at tick 45 on four
+instruments followed by their four deletes, with the banks in turn. Each add
+fires the crossing and each delete fires the spread again, so every operation
+raises a record. The phase fails unless the model has a record due for every
+word. ``trig_ready`` is held low for 400 cycles, then follows the backpressure
+patterns until every word is taken, and stays high while the FIFO drains.
+Every record is checked in order, as in every run.
+
+In each slice, 28 words are taken while ``trig_ready`` is low, and the FIFO
+is full from about 30 cycles after it falls. The flow-control checkers below
+show the FIFO held full with 10 records reserved and 2 operations queued, and
+full at each of its ten write positions during the random stretches::
+
+  FLOW obe_tb.dut.u_slice0.u_trigger_fifo.u_flow_check: FIFO held full 256 cycles to cycle 19982, 10 reserved, 2 queued, input register 0
+  full FIFO, slice 0: trig_ready low from cycle 19696 to 20096, 28 words taken, 28 records due
+  FLOW obe_tb.dut.u_slice0.u_trigger_fifo.u_flow_check: trigger FIFO full at each of its 10 write positions by cycle 25573
+  full FIFO, slice 0: 1200 words, 1200 records due, drained by cycle 28998
+
+The phase adds about 32,000 cycles to the run (51,924 cycles in all). It
+catches a mutant that only a full FIFO shows: ``write`` stuck at 1 in the
+clock gate enable of FIFO entry 0, which then takes the record bus while the
+write pointer rests on it, and so overwrites the oldest record only when the
+FIFO is full there.
+
+Flow-control checkers
+---------------------
+
+``tb/obe_flow_check.sv`` binds a checker into every ``obe_slice_ingress`` and
+every ``obe_trigger_fifo``. The limits are those of the slice design (Flow
+control). Each check holds from the first reset on, outside reset, at every
+rising edge of ``clk``.
+
+================================== ======================================================
+Module                             Error when
+================================== ======================================================
+``obe_slice_ingress``              more than 2 operations queued
+``obe_slice_ingress``              a push while the queue is full and nothing is popped
+                                   in the same cycle (a pop makes room, since the queue
+                                   shifts and the push lands behind the kept entries)
+``obe_slice_ingress``              the operation in the input register, the queued
+                                   operations and the reserved records above 12
+``obe_trigger_fifo``               a record written into a full FIFO while none is sent
+                                   (a send frees the entry that the write takes)
+``obe_trigger_fifo``               more than 10 records reserved
+================================== ======================================================
+
+The input register and the reservations are read from the slice above the
+checker. The checkers also print, once for each slice, the first time that
+the FIFO was full, the queue held 2 with all 10 records reserved, the FIFO
+stayed full for 256 cycles, and the FIFO had been full at each write position.
+
+The checkers are not among the bench files of the design JSONs. Sign-off's
+design check counts any ``bind`` in the bench as a reach inside the design
+(``bench/inside``), so they would fail it. ``make check-flow-asserts`` builds
+the bench with them through the simulator's Verilator front end, as sign-off
+builds the bench, with the RTL of ``design.json`` and the kit's cell models.
+Every run of ``design.json`` must end in ``BENCH PASS`` with no checker error,
+and the backpressure run must print all four lines above. ``make
+check-flow-asserts-eco`` does the same on the ECO revision's patched tree.
+Both modules exist only in the RTL, so the checkers would not reach a gate
+netlist in any case. Sign-off's own bench, coverage and mutant runs therefore
+run without the checkers, and the full-FIFO phase is checked there by the
+scoreboard alone.
+
+``make check-flow-asserts-bad`` runs that check first, then builds the bench
+from a copy of the RTL with one planted fault at a time and runs the
+backpressure run. It must fail as sign-off runs it, with an expected message
+first, and a second run that goes on past errors must print every expected
+message. The sed scripts are in ``tests/cases`` and list their messages.
+
+============================== ============================================ =================================
+Fault                          Change                                       Errors
+============================== ============================================ =================================
+``flow_link_window_3.sed``     ``LINK_WINDOW`` 3 in ``obe_slice.sv``        push into a full queue, 13 places
+                                                                            taken, then 3 queued
+``flow_reserve_over.sed``      ``reserve_ok`` while at most 10 are reserved 11 reserved, then a record
+                               in ``obe_trigger_fifo.sv``                   written into a full FIFO
+============================== ============================================ =================================
+
+Both faults show first in the backpressure patterns, near cycle 4,000 of the
+run, before the full-FIFO phase.
 
 Directed cases
 --------------
@@ -364,16 +454,19 @@ the routed netlists of the top and the slice.
 Running
 ~~~~~~~
 
-======================= ========================================================= =========
-Target                  Design                                                    About
-======================= ========================================================= =========
-``check-scan-slice``    ``build/obe_slice/final/obe_slice.v``                     5 s
-``check-scan-top``      ``build/aboyne_obe/final/aboyne_obe.v`` with the slice's  16 s
-``check-xprop-rtl``     the RTL                                                   2 s
-``check-xprop-netlist`` both routed netlists                                      3 s
-``check-xprop``         both of the above
-``checks-sim-bad``      every check on its bad input                              40 s
-======================= ========================================================= =========
+============================ ========================================================= =========
+Target                       Design                                                    About
+============================ ========================================================= =========
+``check-scan-slice``         ``build/obe_slice/final/obe_slice.v``                     5 s
+``check-scan-top``           ``build/aboyne_obe/final/aboyne_obe.v`` with the slice's  16 s
+``check-xprop-rtl``          the RTL                                                   2 s
+``check-xprop-netlist``      both routed netlists                                      3 s
+``check-xprop``              both of the above
+``checks-sim-bad``           every check on its bad input                              40 s
+``check-flow-asserts``       the bench with the flow-control checkers, on the RTL      30 s
+``check-flow-asserts-eco``   the same on the ECO revision's RTL and bench              30 s
+``check-flow-asserts-bad``   the checkers on two planted faults, after the above       80 s
+============================ ========================================================= =========
 
 The netlists and stitch logs can be named on the command line
 (``SCAN_SLICE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SLICE_STITCH_LOG``,

@@ -94,6 +94,19 @@ mutants as before. Two hand mutants of entry 1 in the backpressure run were
 also caught with record mismatches: a quantity bit stuck at 0 on the shift
 into the head, and a tick bit stuck at 1 in the next-row look-ahead.
 
+Committed checks
+----------------
+
+The watch is now committed as the bench's flow-control checkers
+(``tb/obe_flow_check.sv``), bound into every ingress queue and trigger FIFO,
+and the directed worst case above is now the full-FIFO phase of the
+backpressure run (Aboyne-OBE verification, sections Full FIFO and Flow-control
+checkers). Sign-off counts a ``bind`` in the bench as a reach inside the
+design, so the checkers run in ``make check-flow-asserts`` over every bench
+run on the RTL, and ``make check-flow-asserts-bad`` fails them on the window
+cut to 3 and on an eleventh reservation in the FIFO. In the phase, each slice
+held its FIFO full with 10 reserved and 2 queued for more than 256 cycles.
+
 Synthesis
 ---------
 

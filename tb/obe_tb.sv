@@ -1247,6 +1247,62 @@ module obe_tb;
       wait_quiet(8);
     endtask
 
+    // One slice's trigger FIFO filled and held full, from the flow control of
+    // the interface and the slice design. Each instrument of the slice has a
+    // bid at 50 and an ask at 60, with the spread threshold at 5 and the
+    // crossing enabled. An ask added at 45 fires the crossing and its delete
+    // fires the spread again, so every operation raises a record. The words go
+    // at one a cycle with the banks in turn while trig_ready is held low, then
+    // trig_ready toggles in random stretches, and last the FIFO drains.
+    task full_fifo(int slice, int hold_cycles, int words);
+      int first = 8 * slice;
+      int pool = 7200 + 64 * slice;
+      int block;
+      int instrument;
+      int reference;
+      longint start_cycle;
+      longint start_words;
+      longint start_records;
+      current_case = $sformatf("full FIFO, slice %0d", slice);
+      ready_mode = READY_HIGH;
+      for (int index = 0; index < 8; index++) clear_instrument(first + index);
+      wait_quiet(8);
+      for (int index = 0; index < 8; index++) begin
+        instrument = first + index;
+        configure_instrument(instrument, 5, 5, int'(model.imbalance_threshold[instrument]));
+        send(add_word(7500 + 16 * slice + 2 * index, instrument, BID, 50, 100 + index));
+        send(add_word(7501 + 16 * slice + 2 * index, instrument, ASK, 60, 200 + index));
+      end
+      wait_quiet(8);
+
+      // four adds on four instruments and then their deletes, so that a
+      // reference is deleted four words after its add, in the same bank
+      for (int word = 0; word < words; word++) begin
+        block = word / 8;
+        instrument = first + 4 * (block % 2) + word % 4;
+        reference = pool + 4 * (block % 16) + word % 4;
+        if (word % 8 < 4) send(add_word(reference, instrument, ASK, 45, 10 + word % 50));
+        else send(delete_word(reference));
+      end
+      start_cycle = cycle;
+      start_words = accepted_words;
+      start_records = records_seen + expected_count();
+      ready_mode = READY_LOW;
+      wait_cycles(hold_cycles);
+      $display("full FIFO, slice %0d: trig_ready low from cycle %0d to %0d, %0d words taken, %0d records due", slice,
+               start_cycle, cycle, accepted_words - start_words, records_seen + expected_count() - start_records);
+      ready_mode = READY_RANDOM;
+      wait_feed_idle();
+      ready_mode = READY_HIGH;
+      wait_quiet(8);
+      $display("full FIFO, slice %0d: %0d words, %0d records due, drained by cycle %0d", slice,
+               accepted_words - start_words, records_seen + expected_count() - start_records, cycle);
+      if (accepted_words - start_words != words || records_seen + expected_count() - start_records != words) begin
+        fail($sformatf("full FIFO, slice %0d: %0d words accepted and %0d records due, for %0d words raising one each",
+                       slice, accepted_words - start_words, records_seen + expected_count() - start_records, words));
+      end
+    endtask
+
     // long and random trig_ready lows at full rate
     task test_backpressure();
       generator_setup(0, 31);
@@ -1275,6 +1331,7 @@ module obe_tb;
       for (int slice = 0; slice < SLICES; slice++) record_storm(slice, 400);
       wait_feed_idle();
       $display("backpressure: %0d records", records_seen + expected_count());
+      for (int slice = 0; slice < SLICES; slice++) full_fifo(slice, 400, 1200);
       finish_run();
     endtask
 
