@@ -69,34 +69,70 @@ ci-function-slice:
 	signoff run signoff/obe_slice.toml --only lock,design,bench --out build/ci/obe_slice
 
 # scan shift through the placed slice's chains and the four-state reset run
-# on the RTL, each with its bad case; the placed slice comes from ci-flow
+# on the RTL, each with its bad case, and the bad cases of the flow-control
+# checkers; the placed slice comes from ci-flow
 ci-sims: stitch-slice
 	$(MAKE) --no-print-directory check-scan-slice check-scan-slice-bad SCAN_SLICE_NETLIST=build/obe_slice/stitch/obe_slice.v
-	$(MAKE) --no-print-directory check-xprop-rtl check-xprop-bad check-clamp-reserve-bad
+	$(MAKE) --no-print-directory check-xprop-rtl check-xprop-bad check-clamp-reserve-bad check-flow-asserts-bad \
+	  check-flow-asserts-eco
 
-# Whole sign-off of every level, the slice first, from the routed databases
+# Whole sign-off of every level of both revisions, from the routed databases
 # and GDS that the layout stages rebuild when their inputs change, then the
-# project's own checks with their bad cases. The top's configuration reads
-# the slice's report from build/signoff_full. Every step runs even when an
-# earlier one failed, and the last line counts them. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv.
+# project's own checks with their bad cases. The two revisions run side by
+# side as two lanes, each slice before its top, because a top's run reads its
+# slice's report from build/signoff_full. Every step runs even when an earlier
+# one failed, and the last line counts them. SIGNOFF_FLAGS (--record,
+# --release) goes to every run; --record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := build/signoff_full/logs
 SIGNOFF_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop check-clamp-reserve \
-	checks-layout-bad checks-sim-bad check-clamp-reserve-bad
+	checks-layout-bad checks-sim-bad check-clamp-reserve-bad check-flow-asserts-bad
 
-signoff: gds-slice views-slice gds-top views-top
-	@passed=0; failed=0; \
-	for level in obe_slice aboyne_obe; do \
-	  echo "== signoff $$level"; \
-	  if signoff run -j 4 $(SIGNOFF_FLAGS) signoff/$$level.toml --out build/signoff_full/$$level; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== signoff $$level failed"; fi; \
-	done; \
-	for step in $(SIGNOFF_CHECKS); do \
+# $(call signoff_lane,LEVELS,LANE) runs the levels in turn and writes a line
+# for each to the lane's tally
+define signoff_lane
+for level in $(1); do \
+	  if signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml --out build/signoff_full/$$level \
+	    > $(SIGNOFF_LOGS)/$$level.log 2>&1; then echo "passed signoff $$level"; else echo "failed signoff $$level"; fi; \
+	done > $(SIGNOFF_LOGS)/$(2).tally
+endef
+
+# $(call signoff_steps,STEPS,VARIABLES,TALLY) runs make steps in turn
+define signoff_steps
+for step in $(1); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	  if $(MAKE) --no-print-directory $$step $(2); then echo "passed $$step" >> $(3); \
+	  else echo "failed $$step" >> $(3); echo "== $$step failed"; fi; \
+	done
+endef
+
+# $(call signoff_count,NAME) prints the runs' logs and the count of all tallies
+define signoff_count
+for log in $(SIGNOFF_LOGS)/*.log; do echo "== signoff $$(basename $$log .log)"; cat $$log; done; \
+	cat $(SIGNOFF_LOGS)/*.tally; \
+	passed=$$(cat $(SIGNOFF_LOGS)/*.tally | grep -c '^passed'); \
+	failed=$$(cat $(SIGNOFF_LOGS)/*.tally | grep -c '^failed'); \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff-base
+signoff: gds-slice views-slice gds-top views-top eco-slice eco-top
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@{ $(call signoff_lane,obe_slice aboyne_obe,base); } & \
+	{ $(call signoff_lane,obe_slice_eco aboyne_obe_eco,eco); } & \
+	wait
+	@$(call signoff_steps,$(SIGNOFF_CHECKS),,$(SIGNOFF_LOGS)/checks_base.tally)
+	@$(call signoff_steps,$(ECO_CHECKS),$(ECO_CHECK_VARS),$(SIGNOFF_LOGS)/checks_eco.tally)
+	@$(call signoff_count,signoff)
+
+# the base revision alone
+signoff-base: gds-slice views-slice gds-top views-top
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_lane,obe_slice aboyne_obe,base)
+	@$(call signoff_steps,$(SIGNOFF_CHECKS),,$(SIGNOFF_LOGS)/checks_base.tally)
+	@$(call signoff_count,signoff-base)
 
 # ECO revision: the sources that synthesis and sign-off read, copied to
 # build/eco/tree with eco/clamp_rtl.patch and then eco/clamp_bench.patch
@@ -163,7 +199,7 @@ $(ECO_TOP_LAYOUT)/final/aboyne_obe.def $(ECO_TOP_LAYOUT)/final/aboyne_obe.odb $(
 # ECO revision: both levels' whole runs, then the own checks on its layouts.
 # The slice's chains are held to the record of the ECO stage, which joins
 # the new flops to them.
-ECO_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco \
+ECO_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco check-flow-asserts-eco \
 	check-top-frozen check-top-frozen-bad check-handoff-bad
 ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_obe_eco/final \
 	CHECKS_OUT=build/checks_eco FLAT_OUT=build/checks_eco/flat CHECK_SLICE_LEF=build/obe_slice_eco/views/obe_slice.lef \
@@ -184,17 +220,21 @@ check-top-frozen-bad:
 	@! cmp -s build/aboyne_obe/final/aboyne_obe.def build/obe_slice_eco/final/obe_slice.def
 	@echo "check-top-frozen-bad: a different DEF is told apart, as it must be"
 
+# The flow-control checkers on the ECO revision's RTL and bench
+.PHONY: check-flow-asserts-eco
+check-flow-asserts-eco: $(ECO_DESIGNS)
+	$(MAKE) --no-print-directory check-flow-asserts FLOW_DESIGN=build/eco/aboyne_obe.json FLOW_DIR=build/sims_eco/flow \
+	  FLOW_CHECKERS=$(ECO_TREE)/tb/obe_flow_check.sv
+
+# Nets whose wiring the ECO stage and its router changed, against the base slice
+.PHONY: eco-rerouted
+eco-rerouted: $(SLICE_LAYOUT)/final/obe_slice.def $(ECO_SLICE_LAYOUT)/final/obe_slice.def
+	python3 flow/obe_slice/eco_rerouted.py $^
+
+# the ECO revision alone; its layouts start from the base's
 .PHONY: signoff-eco
 signoff-eco: eco-slice eco-top
-	@passed=0; failed=0; \
-	for level in obe_slice_eco aboyne_obe_eco; do \
-	  echo "== signoff $$level"; \
-	  if signoff run -j 4 $(SIGNOFF_FLAGS) signoff/$$level.toml --out build/signoff_full/$$level; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== signoff $$level failed"; fi; \
-	done; \
-	for step in $(ECO_CHECKS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "signoff-eco: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_lane,obe_slice_eco aboyne_obe_eco,eco)
+	@$(call signoff_steps,$(ECO_CHECKS),$(ECO_CHECK_VARS),$(SIGNOFF_LOGS)/checks_eco.tally)
+	@$(call signoff_count,signoff-eco)

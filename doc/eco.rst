@@ -133,6 +133,35 @@ proof, so the set logic is now copied gate for gate five levels deep
 (``ECO_PATCH_OPTIONS`` in ``tools/eco.mk``) and the routed netlist must pass
 sign-off's equivalence check with the ECO netlist, which it does.
 
+Frozen objects
+--------------
+
+At the slice, sign-off's ``[frozen]`` table starts from the base slice's
+routed DEF and keeps the clock tree, placement, ports, pins and outline. The
+new flops are listed as exceptions by name, and so is the one base gate that
+the patch removes. The router also rewires base nets near the new cells,
+which the table counts as rerouted nets but does not bound (run record
+"Rerouted nets of the ECO slice").
+
+The top's own layout is the base top's, file for file, and only the slices'
+GDS and views change under it. Sign-off's frozen check refuses a DEF start
+that equals the layout that it judges, so the two checks share the work:
+
+==================================== ============================================
+Frozen item at the ECO top           Judged by
+==================================== ============================================
+ports, netlist, clock tree, logic    sign-off's ``[frozen]``, started from the
+                                     base top's routed netlist
+placement, wires on every layer,     ``make check-top-frozen``, which requires
+pins, pin order, outline             the ECO top's DEF and netlist to equal the
+                                     base top's byte for byte
+==================================== ============================================
+
+A byte-for-byte equal DEF holds every item that a DEF start would judge, so
+no change that the DEF form would catch can pass both. The own check has a
+bad case (``make check-top-frozen-bad``) in which a different DEF must be
+told apart.
+
 Results
 -------
 
@@ -157,5 +186,7 @@ The ECO netlist has 150 cells fewer than the base although its RTL has more
 logic. Synthesis maps the whole slice afresh, and the timing-driven mapping
 lands differently around the changed loop. That figure therefore says nothing
 about the size of the change in the layout, where only the changed cones are
-copied in. The layout's ``cells_added`` and ``cells_moved`` goals, 200 each,
-measure it there.
+copied in. The layout's goals measure it there: ``cells_added`` and
+``cells_moved`` at most 200 each, and their sum at most 200, as the
+specification bounds the two together. ``cells_resized`` and
+``cells_removed`` are recorded but not bounded.
