@@ -372,3 +372,82 @@ because the loop starts at a macro with a typical view only.
      - The stage removes all fill before it places the new cells (the final
        stage fills again), legalizes, repairs and legalizes again.
      - the ECO stage's log, sign-off of ``obe_slice_eco`` (slack)
+
+Release 1.0.1 review
+--------------------
+
+Release 1.0 was rebuilt from a clean checkout and compared with its README,
+and the release was read against the requirements. The figures reproduced.
+These faults were found, none of them in the RTL or the base layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The ECO top's DEF is the base top's, byte for byte, and sign-off's
+       frozen check stops on a DEF start that equals the layout it judges
+       ("frozen.start is the final layout itself"). The ECO top's release run
+       therefore failed, so one level of the ECO revision was not signed off.
+     - major
+     - The frozen check starts from the base top's routed netlist and judges
+       ports, netlist, clock tree and logic. ``make check-top-frozen``
+       compares DEF and netlist byte for byte, which holds placement, wires,
+       pins and outline. The ``tool:`` row is gone.
+     - sign-off of ``aboyne_obe_eco`` (frozen), ``make check-top-frozen`` and
+       its bad case, run record "Seventh whole sign-off runs"
+   * - V2
+     - ``make signoff`` from a clean checkout built and signed off the base
+       levels only. The ECO levels needed ``make signoff-eco`` as a second
+       target, where the requirements ask one target to rebuild every level,
+       ECOs included.
+     - minor
+     - ``make signoff`` builds both revisions, runs the four levels in two
+       lanes (each slice before its top) and the own checks of both, with
+       one count. ``signoff-base`` and ``signoff-eco`` remain as its parts.
+     - run record "Seventh whole sign-off runs"
+   * - V3
+     - The specification bounds the cells added and moved per slice together
+       at 200. The ECO slice's goals bounded each alone, so 150 added and
+       100 moved would have passed.
+     - minor
+     - A goal on ``cells_added + cells_moved`` (at most 200) joins the two
+       single goals. The sixth runs gave 129 + 0.
+     - sign-off of ``obe_slice_eco`` (goals)
+   * - V4
+     - The ingress depth record rested on a watch module and a directed
+       testbench left in the build area, and no bench run filled a trigger
+       FIFO, so the ECO slice kept a surviving mutant (FIFO entry 0's write
+       enable stuck at 1) that only a full FIFO shows.
+     - major
+     - Checkers bound into every ingress queue and trigger FIFO check the
+       queue limit, pushes into a full queue, writes into a full FIFO and the
+       budget of 12 places, in every bench run of both revisions. The
+       backpressure run fills each slice's FIFO, holds it full and drains it
+       under random ``trig_ready``. Sign-off's design check refuses a bind in
+       the bench, so the checkers run in a build of their own.
+     - ``make check-flow-asserts``, ``check-flow-asserts-eco`` and
+       ``check-flow-asserts-bad``, bench run backpressure, mutants of
+       ``obe_slice_eco`` (30 of 30)
+   * - V5
+     - The routed pictures showed the M8 and M9 straps at the top and the M5
+       straps in the slice, which hide the macros, the slice array, the
+       channels and the pins.
+     - minor
+     - The pictures hide power and signal wires and fill, and a second view
+       draws the clock wires.
+     - ``make picture-routed-slice picture-routed-top``
+   * - V6
+     - Sign-off counts 902 rerouted nets in the ECO slice where the stage
+       routed 230 again, and no record said which base nets the router
+       rewired or why.
+     - minor
+     - ``make eco-rerouted`` compares the routed DEFs net by net: 234 nets of
+       the change, and 668 base nets that the router's search and repair
+       rewired near the new cells.
+     - run record "Rerouted nets of the ECO slice"

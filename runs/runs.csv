@@ -46,3 +46,7 @@ top-signoff-6,aboyne_obe,whole sign-off,40.41,not given,14.93,not run,0,101181,7
 eco-slice-route-6,obe_slice_eco,ECO stage (flow timing after final),10.1,0.0,11.3,not run,0,13207,not given,not given,runs/signoff_6.rst
 eco-slice-signoff-6,obe_slice_eco,whole sign-off,25.74,not given,11.16,not run,0,13207,not given,not given,runs/signoff_6.rst
 eco-top-signoff-6,aboyne_obe_eco,whole sign-off (open: frozen tool row),40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_6.rst
+slice-signoff-7,obe_slice,whole sign-off,25.75,not given,12.60,not run,0,13207,57.4,27999,runs/signoff_7.rst
+top-signoff-7,aboyne_obe,whole sign-off,40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_7.rst
+eco-slice-signoff-7,obe_slice_eco,whole sign-off,25.74,not given,11.16,not run,0,13207,not given,not given,runs/signoff_7.rst
+eco-top-signoff-7,aboyne_obe_eco,whole sign-off,40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_7.rst

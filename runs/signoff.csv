@@ -46,6 +46,7 @@ obe_slice,wire_length_um,271665
 obe_slice_eco,bench_accepted_per_kcycle,1000
 obe_slice_eco,bench_latency_cycles,16
 obe_slice_eco,cell_area_um2,5251.35
+obe_slice_eco,cells_added_or_moved,129
 obe_slice_eco,core_area_um2,13206.5
 obe_slice_eco,die_area_um2,13716.4
 obe_slice_eco,excepted_endpoints,0
