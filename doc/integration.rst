@@ -343,9 +343,10 @@ layout steps run again only when their inputs change.
 Target                    Result
 ========================= ==========================================================
 ``make synth``            both levels synthesized
-``make signoff``          both levels laid out to GDS with their views, the whole
-                          sign-off run of each and the project's own checks
-                          (``SIGNOFF_FLAGS=--record`` records the figures)
+``make signoff``          both revisions laid out to GDS with their views, the
+                          whole sign-off run of all four levels and the project's
+                          own checks of both (``SIGNOFF_FLAGS=--record`` records
+                          the figures, ``--release`` applies the release bars)
 ``make handoff``          the hand-off folders of both revisions, ``build/handoff/base``
                           and ``build/handoff/eco``, each with its levels' files and
                           the timing and IR reports of their whole sign-off runs
@@ -355,17 +356,17 @@ Target                    Result
 ``make equiv-slice-eco``  the changed slice's netlist proved equal to its RTL
 ``make eco-slice``        the changed slice laid out as an ECO of the base layout
 ``make eco-top``          the top with the changed slice, its own layout unchanged
-``make signoff-eco``      sign-off of the ECO revision under its own configuration
+``make signoff-eco``      the ECO revision's part of ``make signoff`` alone
 ========================= ==========================================================
 
 Sign-off figures
 ----------------
 
-The sixth whole sign-off runs (run record "Sixth whole sign-off runs") gave
-SIGNOFF PASS for both levels of the base revision and for the ECO slice.
-The ECO top's run is open on one item alone: sign-off's frozen check refuses
-a start layout equal to the final one, which the ECO top's own layout is;
-``make check-top-frozen`` compares the files and passes.
+The seventh whole sign-off runs (run record "Seventh whole sign-off runs")
+gave SIGNOFF PASS at all four levels, from one ``make signoff`` on a clean
+checkout and again with the release bars on the same layouts. The ECO top's
+frozen check compares its netlist with the base top's, and ``make
+check-top-frozen`` requires its DEF to equal the base top's byte for byte.
 
 =================================== ============== ============== ============== ==============
 Figure                              ``obe_slice``  ``aboyne_obe`` ECO slice      ECO top

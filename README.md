@@ -11,22 +11,21 @@ becomes true. Thresholds load through a 32-bit register port on its own clock.
 
 ![Routed top level](runs/img/aboyne_obe_routed.png)
 
-The picture shows the routed top: the order table's four macros on the
-west, the four slices as a 2x2 array, the trigger merge on the east edge.
+The routed top with power straps and wires hidden: the order table's four
+macros on the west, the four slices as a 2x2 array with their channels, the
+feed pins on the west edge, the trigger pins on the east and the register
+port on the south. `runs/img` has the slice's routed picture and a clock
+view of each level.
 
 ## Status
 
-**Release 1.0.** Both levels of the base revision and the ECO slice give
-SIGNOFF PASS in the sixth whole sign-off runs (`--record`) and again with
-sign-off's release bars (`--release`) on the same layouts. The ECO top passes
-every other check and is open on one item alone: sign-off's frozen check
-refuses a start layout equal to the final one, which the ECO top's own layout
-is by specification, so its plain run ends in SIGNOFF OPEN and its release
-run in SIGNOFF FAIL on that item (31 passed). It stands as a `tool:`
-row in `signoff/pending`, and `make check-top-frozen` compares DEF and
-netlist file for file instead and passes. Record runs/signoff_6.rst, figures
-in runs/signoff.csv; the layouts were built with the scripts of commit
-`4694b7a` (RTL unchanged since the fifth runs), and `2381d53` recorded them.
+**Release 1.0.1.** All four levels, `obe_slice`, `aboyne_obe`,
+`obe_slice_eco` and `aboyne_obe_eco`, give SIGNOFF PASS in one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `6fe15d4`, and again with
+sign-off's release bars (`--release`) on the same layouts at `dbecb4b`
+(run record runs/signoff_7.rst, figures in runs/signoff.csv). The own checks
+pass but the listed clamp reserve miss below. The layouts are those of the
+scripts of commit `4694b7a`; no RTL or layout script has changed since.
 
 | Target (the specification's) | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -37,8 +36,8 @@ in runs/signoff.csv; the layouts were built with the scripts of commit
 | message-to-trigger latency | at most 18 cycles | 16 | 16 |
 | cells, slice (estimate) | about 24,000 | 24,850 synthesized | 24,700 synthesized |
 | cells, whole block (estimate) | about 112,000 | 109,210 synthesized | as base, 129 cells added per slice |
-| ECO size | at most 200 cells added or moved per slice | | 129 added, 0 moved, 1 removed, 30 resized in place (SLVT twins) |
-| ECO frozen objects | macros, clock tree, placement outside the change | | slice: frozen passes; top: files equal to the base's (`tool:` row) |
+| ECO size | at most 200 cells added or moved per slice | | 129 added + 0 moved = 129; 1 removed, 30 resized in place (SLVT twins) |
+| ECO frozen objects | macros, clock tree, placement outside the change | | slice: frozen passes; top: frozen (netlist) passes, DEF equal to the base's |
 | ECO equivalence | routed netlist equal to the patched RTL | | proved (sign-off equiv and rtl, `make equiv-slice-eco`) |
 | SLVT share | at most 32% | 2.4% | 2.6% |
 | slice utilization | 54% | 53.42% at the floorplan | same floorplan |
@@ -47,7 +46,7 @@ in runs/signoff.csv; the layouts were built with the scripts of commit
 | clock insertion over the block | at most 595 ps | 528.1 ps at SS, flat | 528.1 ps |
 | clock skew over the block | at most 100 ps | 54.9 ps at SS, 36.5 ps at FF, register file pins included | 54.9 ps, 36.7 ps |
 | static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.81% = 2.49% (VDD) | 0.68% + 1.81% = 2.49% |
-| mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | slice 29/30, 20/20; top 29/30, 20/20 |
+| mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | slice 30/30, 20/20; top 29/30, 20/20 |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
 | scan chains | every chain shifts | 4 slice and 24 top chains | the same, new flops included |
 | outputs after reset | no control output unknown | none, RTL and routed netlists | none, routed netlists |
@@ -57,19 +56,27 @@ files' and the table macros' timing and power) are estimates. Bench,
 coverage and mutant figures of the ECO revision come from its own sign-off
 configurations on the patched tree (`make eco-tree`). Flat, SLVT, clock,
 IR-split and scan figures come from the project's own checks on the same
-layouts (`make signoff`, `make signoff-eco`).
+layouts, which `make signoff` runs after the sign-off runs.
 
 ## What is open
 
-- Sign-off's frozen check can't judge the ECO top, whose DEF equals the
-  base top's (`tool:` row). With the base netlist as start it passes ports,
-  netlist, clock tree and logic; `make check-top-frozen` compares DEF and
-  netlist file for file and passes.
 - The base's clamp reserve taken from a trial netlist (`make
   check-clamp-reserve`) still fails: synthesis maps the trial afresh and
-  read it 34.2 ps faster than the base. It stays as a listed miss;
+  reads it 34.2 ps faster than the base. It stays as a listed miss in
+  `signoff/pending`, and `make signoff` counts it as its one failed step.
   `make check-clamp-eco` measures the clamp on the routed ECO instead and
   passes (26.7 ps against 45.6 ps of routed base slack).
+- The flow-control checkers (`tb/obe_flow_check.sv`) are bound into each
+  slice's ingress queue and trigger FIFO, but sign-off's design check counts
+  a bind in the bench as a reach inside the design. They therefore run in
+  the project's own build of the bench over every bench run of both
+  revisions (`make check-flow-asserts`, `-eco`, with planted faults in
+  `check-flow-asserts-bad`), and sign-off's own bench, coverage and mutant
+  runs go without them.
+- Sign-off judges the ECO top's ports, netlist, clock tree and logic from
+  the base top's netlist. Placement, wires, pins and outline are held by
+  `make check-top-frozen`, which compares the DEF byte for byte, because
+  sign-off refuses a DEF start equal to the layout.
 - Flat timing reads each level's own extraction. The top keeps its signals
   off M6 over the slices; its M7 over the slices is not counted against the
   slices' M5 (runs/coupling.rst).
@@ -77,9 +84,11 @@ layouts (`make signoff`, `make signoff-eco`).
   more in the layout steps, because flat timing reads those ports up to
   15 ps worse than the top alone; hops within a top leaf take buffers that
   a margin at those ports alone would spare.
-- One mutant survives at the top (the initialization sweep's order, which
-  the interface leaves free), and one in the ECO slice (a trigger FIFO
-  entry's enable that only a completely full FIFO shows).
+- One mutant survives at the top in both revisions (the initialization
+  sweep's order, which the interface leaves free).
+- Sign-off counts 902 rerouted nets in the ECO slice: 234 nets of the change
+  and 668 base nets that the router's search and repair rewired near the new
+  cells (runs/eco_rerouted.rst). No limit bounds them.
 - Sign-off puts 78.7 mW on the slice's register files: 5.8 mW each from
   their Liberty's clock energy plus the specification's assumed 4 mW each.
 - The slice's global route reports about 700 overflowed edges, and detailed
@@ -102,18 +111,18 @@ layouts (`make signoff`, `make signoff-eco`).
 
 Everything is rebuilt from the repository; `build/` starts empty.
 
-- Base revision: `make signoff SIGNOFF_FLAGS=--record` lays out both levels,
-  runs both whole sign-off runs and writes their figures to
-  runs/signoff.csv, then runs the own checks and their bad cases; `make
-  signoff SIGNOFF_FLAGS=--release` repeats the runs with the release bars,
-  which compare the figures with that record. `make handoff-base` then
-  collects the hand-off.
-- ECO revision: `make signoff-eco SIGNOFF_FLAGS=--record`, then
-  `make signoff-eco SIGNOFF_FLAGS=--release`, then `make handoff-eco`. It
-  builds the patched tree, the ECO stage on the routed base slice and the
-  top with the ECO slice, so the base layouts come first.
-- Both targets end with a count of passed and failed steps. `make signoff`
-  counts `check-clamp-reserve` as failed (the listed miss above).
+- `make signoff SIGNOFF_FLAGS=--record` lays out both levels of the base
+  revision, builds the patched tree, the ECO stage on the routed base slice
+  and the top with the ECO slice, then runs the whole sign-off of all four
+  levels in two lanes side by side (each slice before its top), writes the
+  figures to runs/signoff.csv and runs the own checks of both revisions
+  with their bad cases. It ends with one count of passed and failed steps,
+  in which `check-clamp-reserve` fails (the listed miss above). It took 55
+  minutes on 15 cores.
+- `make signoff SIGNOFF_FLAGS=--release` repeats the runs with the release
+  bars, which compare the figures with that record, and then `make handoff`
+  collects the hand-off of both revisions.
+- `make signoff-base` and `make signoff-eco` run one revision's part alone.
 - The top's LEF and Liberty of both revisions are committed in `views/` and
   sign-off's `rebuilt` check compares them with the views just built.
 
@@ -125,17 +134,20 @@ for pictures, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): bench and mutants, the slice's flow through global placement with its checks and equivalence, early constraint checks of both levels |
+| `make ci` | the landing checks (the test command): bench and mutants, the slice's flow through global placement with its checks and equivalence, the scan, four-state and flow-control simulations, early constraint checks of both levels |
 | `make synth` | synthesis of the slice and the top |
 | `make place-slice`, `make place-top` | layout through global placement with scan |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, and the own checks with their bad cases |
+| `make signoff` | both revisions to GDS, the whole sign-off run of all four levels, and the own checks of both with their bad cases |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with sign-off's release bars (after a `--record` run) |
 | `make handoff` | for each revision, in `build/handoff/base` and `build/handoff/eco`: each level's GDS, DEF, database, netlist, LEF, Liberty and SPEF for SS, TT and FF, its constraints, and its sign-off report with timing and IR reports |
 | `make eco-tree`, `make synth-slice-eco` | the ECO revision's sources (base with `eco/*.patch`) and its synthesis |
 | `make eco-slice`, `make eco-top` | the ECO stage on the routed base slice, and the top with the ECO slice |
-| `make signoff-eco` | both ECO levels' whole sign-off runs and the own checks on their layouts (`SIGNOFF_FLAGS` as for `make signoff`) |
+| `make signoff-base`, `make signoff-eco` | one revision's part of `make signoff` (`SIGNOFF_FLAGS` as for it) |
 | `make handoff-eco` | the ECO revision's hand-off alone |
 | `make checks-layout`, `make check-scan-top`, `make check-xprop` | the own checks on the routed levels |
+| `make check-flow-asserts`, `make check-flow-asserts-eco` | every bench run with the flow-control checkers bound into each slice |
+| `make eco-rerouted` | the ECO slice's rerouted nets against the base slice's wiring |
+| `make picture-routed-slice`, `make picture-routed-top` | the routed pictures in `runs/img` |
 
 `build/` is a scratch folder; nothing under it is committed.
