@@ -87,7 +87,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff_full/logs
 SIGNOFF_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop check-clamp-reserve \
-	checks-layout-bad checks-sim-bad check-clamp-reserve-bad check-flow-asserts-bad
+	check-cell-origin check-port-hold \
+	checks-layout-bad checks-sim-bad check-clamp-reserve-bad check-flow-asserts-bad check-cell-origin-bad check-port-hold-bad
 
 # $(call signoff_lane,LEVELS,LANE) runs the levels in turn and writes a line
 # for each to the lane's tally

@@ -18,22 +18,39 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# Hold is repaired with 16 ps to spare: flat timing with
-# the slices' own trees read hold at the top's scan inputs up to 13 ps worse
-# than the top alone, since the ports count from another mean arrival.
-set hold_margin 16
+# Hold is repaired with 5 ps to spare. Sign-off at FF read the worst hold
+# 1.1 ps below the global route step in release 1.0.1 (16.0 to 14.9 ps) and
+# 4.3 ps below it on a layout with RVT (5.3 to 1.0 ps), so 5 ps covers the
+# larger difference. Ports where flat timing reads hold worse than the top
+# alone get that difference below.
+set hold_margin 5
+
+# The RVT delay cells pad a short path with one cell where BUFx2 takes two or
+# three. The platform's don't-use patterns bar them (*xp*) from every other repair.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Leakage takes the setup slack beyond these margins, on placed wires after
+# the tree and on global routes. In release 1.0.1 sign-off read setup
+# 10.3 ps better than the global route step, and flat timing read the worst
+# path from a slice into the top at 22.1 ps, 18.3 ps under the top's own
+# 40.4 ps. So 15 ps at global route leaves flat timing about 7 ps. The tree
+# step keeps 30 ps for what global routing costs.
+set recover_margin_placed 30
+set recover_margin_routed 15
 
 # The layout steps also time what the shift mode holds tighter. There the
 # resets are plain inputs with no hold budget, and their removal is checked.
 set layout_sdc_drop [list "*set_case_analysis*$scan_enable*" "*set_false_path -hold -from*rst_n*"]
-# The scan inputs take 8 ps more hold in the layout steps alone: with the
-# slices' register files clocked at the registers' median, flat timing read
-# hold from scan_in[21] 15 ps worse than the top alone, 1.2 ps short.
+# The scan inputs take 6 ps more hold in the layout steps. On the routed
+# layouts of release 1.0.1 flat timing read hold from scan_in[9] 4.3 ps worse
+# than the top alone, because the slice's FF view reads its scan_in[1] check
+# optimistic, and 1.7 ps allow for the next layout. Every other port read
+# within 0.6 ps, which the margin above covers (make check-port-hold).
 set layout_sdc_lines [list "set_false_path -from \[get_ports $scan_enable\]" \
   {set_input_delay {*}$core -min 0 [get_ports rst_n]} \
   {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]} \
-  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -8 [get_ports [format {scan_in[%d]} $chain]]}} \
-  {set_input_delay {*}$port -min -8 [get_ports {scan_in[23]}]}]
+  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -6 [get_ports [format {scan_in[%d]} $chain]]}} \
+  {set_input_delay {*}$port -min -6 [get_ports {scan_in[23]}]}]
 
 # routing
 set slice_cover_layer M6

@@ -6,6 +6,7 @@ source flow/common/corners.tcl
 source flow/common/sdc_copy.tcl
 source flow/common/clock.tcl
 source flow/common/report.tcl
+source flow/common/hooks.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/cts/aboyne_obe.odb
@@ -15,6 +16,7 @@ read_sdc [sdc_copy $sdc $build_dir/groute/flow.sdc $layout_sdc_drop $layout_sdc_
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
@@ -62,8 +64,24 @@ puts "global route: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power 100 -setup_margin $recover_margin_routed
+# Hold repair may take the delay cells, which the other repairs keep off.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $hold_delay_cells
 global_connect
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt
+estimate_parasitics -global_routing
+
+# The new routes can move a clock leaf or a short path by some picoseconds,
+# so the ends that now miss the hold margin are repaired once more.
+puts "rerouted: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+global_route -start_incremental
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt

@@ -2,6 +2,7 @@
 
 source flow/aboyne_obe/settings.tcl
 source flow/common/platform.tcl
+source flow/common/hooks.tcl
 source flow/common/scan.tcl
 set_thread_count $thread_count
 
@@ -9,6 +10,7 @@ read_db $build_dir/place/aboyne_obe.odb
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set buffer [[ord::get_db] findMaster $scan_out_buffer]
@@ -19,7 +21,7 @@ global_connect
 
 # Pins move to their cells and chain ends, and the cells follow.
 source flow/aboyne_obe/pins.tcl
-global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 
 # scan enable tree, slews, loads and setup
 estimate_parasitics -placement

@@ -3,6 +3,11 @@
 
 set clock_tree_options {}
 set route_options {}
+set hold_repair_options {}
+
+# Repairs keep to the limits that sign-off checks. A tool that also cures
+# other hazards turns those cures off here.
+proc repair_limits_only {} {}
 
 # Plain OpenROAD times extracted wires only once they are read back.
 proc extract_for_timing {rules spef} {

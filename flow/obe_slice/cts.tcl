@@ -17,6 +17,7 @@ set flow_sdc [layout_sdc $sdc $build_dir/cts/flow.sdc $scan_enable $shift_sdc_li
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The platform's clock wire estimate is far above M5, where the trunks run.
@@ -56,7 +57,14 @@ foreach {clock chains} $scan_chain_clocks {
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Slack beyond the recovery margin goes to leakage before hold is repaired,
+# so that short paths are first padded by slower RVT cells, not by buffers.
+repair_timing -recover_power 100 -setup_margin $recover_margin_placed
+# Hold repair may take the delay cells, which the other repairs keep off.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use $hold_delay_cells
 global_connect
 detailed_placement
 check_placement

@@ -9,13 +9,23 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# Hold is repaired with 14 ps to spare: the slice met hold by 5.1 ps alone at
-# FF with 6 ps, and flat timing with the top's clock drivers reads hold
-# inside a block a few picoseconds worse than the block alone. With the
-# register files fed at the registers' median arrival, routing took 8 ps
-# from a scan hop repaired to 10 ps at the tree step (sign-off then read
-# +0.03 ps in the base and -0.14 ps in the ECO slice).
-set hold_margin 14
+# Hold is repaired with 6 ps to spare. Sign-off at FF read the worst hold
+# 1.4 ps below the global route step in release 1.0.1 (14.0 to 12.6 ps) and
+# 3.4 ps below it on the first layout with RVT (5.4 to 2.0 ps), so 6 ps
+# covers the larger difference with 2.6 ps to spare.
+set hold_margin 6
+
+# The RVT delay cells pad a short path with one cell where BUFx2 takes two or
+# three. The platform's don't-use patterns bar them (*xp*) from every other repair.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Leakage takes the setup slack beyond these margins, on placed wires after
+# the tree and on global routes. Sign-off read setup 11.9 ps better than the
+# global route step, and flat timing read the slice's paths 13.4 ps worse
+# than the slice alone, so 10 ps at global route leaves flat timing about
+# 8 ps. The tree step keeps 30 ps for what global routing costs.
+set recover_margin_placed 30
+set recover_margin_routed 10
 
 # The shift mode gives the inputs no hold budget, against 30 ps in function,
 # and the flops' D inputs keep their hold checks while they shift.

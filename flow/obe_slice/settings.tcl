@@ -71,4 +71,4 @@ set clock_layers M4-M5
 set setup_margin 0
 set route_adjustment 0.25
 set place_density 0.62
-set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
