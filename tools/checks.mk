@@ -158,3 +158,111 @@ check-wires-over-slices-bad:
 		> $(BAD_OUT)/wires_over_slices.txt; test $$? -ne 0
 	grep -q "^wires over slices: FAIL: u_slice0 has 140.7 um on M6, over 0" $(BAD_OUT)/wires_over_slices.txt
 	@tail -1 $(BAD_OUT)/wires_over_slices.txt
+
+# Hold at each top input port and slice pin at one corner: the top alone and
+# the slice alone, each against the flat hierarchy
+PORT_HOLD_OUT = $(CHECKS_OUT)/port_hold
+PORT_HOLD_CORNER ?= FF
+PORT_HOLD_VIEWS ?= $(CHECK_SLICE)/../views
+PORT_HOLD_READINGS = $(foreach mode,func shift,$(foreach side,top flat slice,$(PORT_HOLD_OUT)/readings/$(side)_$(mode).txt))
+
+.PHONY: check-port-hold check-port-hold-bad
+.NOTPARALLEL: check-port-hold
+
+# The parasitics are extracted again here for whichever tree CHECK_TOP and
+# CHECK_SLICE name. They follow the databases' content, not their dates,
+# because another tree's files can be older than the last extraction.
+$(PORT_HOLD_OUT)/aboyne_obe.sha256: FORCE
+	$(call stamp,$@,$(CHECK_TOP)/aboyne_obe.odb checks/extract.tcl,)
+
+$(PORT_HOLD_OUT)/obe_slice.sha256: FORCE
+	$(call stamp,$@,$(CHECK_SLICE)/obe_slice.odb checks/extract.tcl,)
+
+$(PORT_HOLD_OUT)/aboyne_obe.spef: $(PORT_HOLD_OUT)/aboyne_obe.sha256
+	CHECK_DB=$(CHECK_TOP)/aboyne_obe.odb CHECK_SPEF=$@ $(CHECK_RUN) checks/extract.tcl \
+		> $(PORT_HOLD_OUT)/extract_aboyne_obe.log 2>&1 || { tail -3 $(PORT_HOLD_OUT)/extract_aboyne_obe.log; exit 1; }
+
+$(PORT_HOLD_OUT)/obe_slice.spef: $(PORT_HOLD_OUT)/obe_slice.sha256
+	CHECK_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SPEF=$@ $(CHECK_RUN) checks/extract.tcl \
+		> $(PORT_HOLD_OUT)/extract_obe_slice.log 2>&1 || { tail -3 $(PORT_HOLD_OUT)/extract_obe_slice.log; exit 1; }
+
+$(PORT_HOLD_OUT)/readings.sha256: FORCE
+	$(call stamp,$@,$(CHECK_TOP)/aboyne_obe.v $(CHECK_SLICE)/obe_slice.v $(PORT_HOLD_VIEWS)/obe_slice.lef \
+		$(PORT_HOLD_VIEWS)/obe_slice_$(PORT_HOLD_CORNER).lib checks/port_hold.tcl flow/common/platform.tcl \
+		constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc constraints/obe_slice_func.sdc \
+		constraints/obe_slice_shift.sdc,$(PORT_HOLD_CORNER))
+
+# one session for each side and mode
+$(PORT_HOLD_OUT)/readings/%.txt: $(PORT_HOLD_OUT)/readings.sha256 $(PORT_HOLD_OUT)/aboyne_obe.spef $(PORT_HOLD_OUT)/obe_slice.spef
+	@mkdir -p $(@D)
+	CHECK_SIDE=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_CORNER=$(PORT_HOLD_CORNER) \
+	CHECK_TOP_DB=$(CHECK_TOP)/aboyne_obe.odb CHECK_TOP_NETLIST=$(CHECK_TOP)/aboyne_obe.v \
+	CHECK_SLICE_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SLICE_NETLIST=$(CHECK_SLICE)/obe_slice.v \
+	CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) CHECK_TOP_SPEF=$(PORT_HOLD_OUT)/aboyne_obe.spef \
+	CHECK_SLICE_SPEF=$(PORT_HOLD_OUT)/obe_slice.spef CHECK_READING=$@ \
+		$(CHECK_RUN) checks/port_hold.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
+
+check-port-hold: $(PORT_HOLD_READINGS)
+	@for mode in func shift; do \
+		python3 checks/port_hold.py $(PORT_HOLD_OUT)/readings/{top,flat,slice}_$$mode.txt \
+			--out $(PORT_HOLD_OUT)/port_hold_$${mode}_$(PORT_HOLD_CORNER).txt || exit 1; echo; done
+
+# a flat reading that lacks one slice pin, and one with a slack that has its unit
+check-port-hold-bad:
+	@mkdir -p $(PORT_HOLD_OUT)/bad
+	python3 checks/port_hold.py tests/cases/port_hold_top.txt tests/cases/port_hold_flat_missing.txt \
+		tests/cases/port_hold_slice.txt > $(PORT_HOLD_OUT)/bad/port_hold_missing.txt; test $$? -ne 0
+	grep -q "^FAIL port hold: 1 pin can't be compared: u_slice1/op_ready is read in the top alone and not in flat" \
+		$(PORT_HOLD_OUT)/bad/port_hold_missing.txt
+	python3 checks/port_hold.py tests/cases/port_hold_top.txt tests/cases/port_hold_flat_unparsed.txt \
+		tests/cases/port_hold_slice.txt > $(PORT_HOLD_OUT)/bad/port_hold_unparsed.txt; test $$? -ne 0
+	grep -q "^FAIL port hold: tests/cases/port_hold_flat_unparsed.txt:11: unparsed slack '88.1ps'" \
+		$(PORT_HOLD_OUT)/bad/port_hold_unparsed.txt
+	@tail -1 $(PORT_HOLD_OUT)/bad/port_hold_missing.txt; tail -1 $(PORT_HOLD_OUT)/bad/port_hold_unparsed.txt
+
+# Placed cells of each routed level by origin, threshold voltage and leakage.
+# The sessions take a second or two, so they run every time, whichever build
+# tree CELL_ORIGIN_BUILD names.
+CELL_ORIGIN_BUILD ?= build
+CELL_ORIGIN_SIGNOFF ?= build/signoff_full
+CELL_ORIGIN_OUT = $(CHECKS_OUT)/cell_origin
+CELL_ORIGIN_STAGES = place stitch cts groute final
+CELL_ORIGIN_SESSION = CELL_ORIGIN_BUILD=$(CELL_ORIGIN_BUILD) $(CHECK_RUN) checks/cell_origin.tcl
+
+.PHONY: check-cell-origin check-cell-origin-bad
+
+check-cell-origin:
+	@for level in obe_slice aboyne_obe; do \
+		lists=$(CELL_ORIGIN_OUT)/$$level; mkdir -p $$lists; rm -f $(CELL_ORIGIN_OUT)/$$level.json; \
+		CELL_ORIGIN_LEVEL=$$level CELL_ORIGIN_OUT=$$lists CELL_ORIGIN_STAGES="$(CELL_ORIGIN_STAGES)" CELL_ORIGIN_CORNER=SS \
+			$(CELL_ORIGIN_SESSION) > $$lists/session_SS.log 2>&1 || { tail -3 $$lists/session_SS.log; exit 1; }; \
+		CELL_ORIGIN_LEVEL=$$level CELL_ORIGIN_OUT=$$lists CELL_ORIGIN_CORNER=FF \
+			$(CELL_ORIGIN_SESSION) > $$lists/session_FF.log 2>&1 || { tail -3 $$lists/session_FF.log; exit 1; }; \
+	done
+	@set -o pipefail; for level in obe_slice aboyne_obe; do \
+		python3 checks/cell_origin.py level $$level --lists $(CELL_ORIGIN_OUT)/$$level \
+			--netlist $(CELL_ORIGIN_BUILD)/$$level/synth/$$level.v --report $(CELL_ORIGIN_SIGNOFF)/$$level/report.json \
+			--summary $(CELL_ORIGIN_OUT)/$$level.json | tee $(CELL_ORIGIN_OUT)/$$level.txt || exit 1; \
+	done
+	@set -o pipefail; python3 checks/cell_origin.py combine $(CELL_ORIGIN_OUT)/obe_slice.json \
+		$(CELL_ORIGIN_OUT)/aboyne_obe.json | tee $(CELL_ORIGIN_OUT)/combined.txt
+
+# A small level that passes as it stands, then once with a final list that
+# holds a cell of no known origin and once against a count one too high
+CELL_ORIGIN_CASE = tests/cases/cell_origin_small
+CELL_ORIGIN_BAD = $(BAD_OUT)/cell_origin
+CELL_ORIGIN_CASE_RUN = python3 checks/cell_origin.py level obe_slice --netlist $(CELL_ORIGIN_CASE)/obe_slice.v
+
+check-cell-origin-bad:
+	@mkdir -p $(CELL_ORIGIN_BAD)/unknown
+	$(CELL_ORIGIN_CASE_RUN) --lists $(CELL_ORIGIN_CASE) --report $(CELL_ORIGIN_CASE)/report.json > $(CELL_ORIGIN_BAD)/small.txt
+	cp $(CELL_ORIGIN_CASE)/*.tsv $(CELL_ORIGIN_BAD)/unknown/
+	cp tests/cases/cell_origin_unknown_final.tsv $(CELL_ORIGIN_BAD)/unknown/final.tsv
+	$(CELL_ORIGIN_CASE_RUN) --lists $(CELL_ORIGIN_BAD)/unknown --report $(CELL_ORIGIN_CASE)/report.json \
+		> $(CELL_ORIGIN_BAD)/unknown.txt; test $$? -ne 0
+	grep -q "^FAIL cell origin: obe_slice: added cell split16 (BUFx2_ASAP7_75t_L), first held by final, fits no known class" \
+		$(CELL_ORIGIN_BAD)/unknown.txt
+	$(CELL_ORIGIN_CASE_RUN) --lists $(CELL_ORIGIN_CASE) --report tests/cases/cell_origin_count_off.json \
+		> $(CELL_ORIGIN_BAD)/count_off.txt; test $$? -ne 0
+	grep -q "^FAIL cell origin: obe_slice has 19 placed cells, sign-off counts 20 (difference -1)" $(CELL_ORIGIN_BAD)/count_off.txt
+	@tail -1 $(CELL_ORIGIN_BAD)/unknown.txt; tail -1 $(CELL_ORIGIN_BAD)/count_off.txt

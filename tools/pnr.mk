@@ -56,12 +56,12 @@ $(SLICE_LAYOUT)/scan_swap/inputs.sum: $(SLICE_LAYOUT)/pdn/obe_slice.odb flow/obe
 $(SLICE_LAYOUT)/scan_swap/obe_slice.odb: $(SLICE_LAYOUT)/scan_swap/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/scan_swap.tcl
 
-$(SLICE_LAYOUT)/place/inputs.sum: $(SLICE_LAYOUT)/scan_swap/obe_slice.odb $(SLICE_SDC) flow/obe_slice/place.tcl $(SLICE_SETTINGS) FORCE
+$(SLICE_LAYOUT)/place/inputs.sum: $(SLICE_LAYOUT)/scan_swap/obe_slice.odb $(SLICE_SDC) flow/obe_slice/place.tcl $(SLICE_SETTINGS) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/place/obe_slice.odb: $(SLICE_LAYOUT)/place/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/place.tcl
 
-$(SLICE_LAYOUT)/stitch/inputs.sum: $(SLICE_LAYOUT)/place/obe_slice.odb $(SLICE_SDC) flow/obe_slice/scan_stitch.tcl flow/obe_slice/pins.tcl $(SLICE_SETTINGS) $(SCAN_TCL) FORCE
+$(SLICE_LAYOUT)/stitch/inputs.sum: $(SLICE_LAYOUT)/place/obe_slice.odb $(SLICE_SDC) flow/obe_slice/scan_stitch.tcl flow/obe_slice/pins.tcl $(SLICE_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/stitch/obe_slice.odb: $(SLICE_LAYOUT)/stitch/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/scan_stitch.tcl
@@ -76,7 +76,7 @@ $(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC
 $(SLICE_LAYOUT)/cts/obe_slice.odb: $(SLICE_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/cts.tcl
 
-$(SLICE_LAYOUT)/groute/inputs.sum: $(SLICE_LAYOUT)/cts/obe_slice.odb $(SLICE_SDC) flow/obe_slice/groute.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) FORCE
+$(SLICE_LAYOUT)/groute/inputs.sum: $(SLICE_LAYOUT)/cts/obe_slice.odb $(SLICE_SDC) flow/obe_slice/groute.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/groute/obe_slice.odb: $(SLICE_LAYOUT)/groute/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/groute.tcl
@@ -188,12 +188,12 @@ $(TOP_LAYOUT)/scan_swap/inputs.sum: $(TOP_LAYOUT)/pdn/aboyne_obe.odb flow/aboyne
 $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb: $(TOP_LAYOUT)/scan_swap/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_swap.tcl
 
-$(TOP_LAYOUT)/place/inputs.sum: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/place.tcl $(TOP_SETTINGS) FORCE
+$(TOP_LAYOUT)/place/inputs.sum: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/place.tcl $(TOP_SETTINGS) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/place/aboyne_obe.odb: $(TOP_LAYOUT)/place/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/place.tcl
 
-$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) FORCE
+$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/stitch/aboyne_obe.odb: $(TOP_LAYOUT)/stitch/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_stitch.tcl
@@ -215,7 +215,7 @@ $(TOP_LAYOUT)/cts/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(SLICE_ROUTED
 $(TOP_LAYOUT)/cts/aboyne_obe.odb: $(TOP_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/cts.tcl
 
-$(TOP_LAYOUT)/groute/inputs.sum: $(TOP_LAYOUT)/cts/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/groute.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) FORCE
+$(TOP_LAYOUT)/groute/inputs.sum: $(TOP_LAYOUT)/cts/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/groute.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/groute/aboyne_obe.odb: $(TOP_LAYOUT)/groute/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/groute.tcl
