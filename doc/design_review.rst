@@ -451,3 +451,79 @@ These faults were found, none of them in the RTL or the base layouts.
        the change, and 668 base nets that the router's search and repair
        rewired near the new cells.
      - run record "Rerouted nets of the ECO slice"
+
+Release 1.1 review
+------------------
+
+Release 1.0.1 was read as a production block, cell by cell. Its function and
+margins stood, but its layouts spent cells and leakage that no limit asked
+for. The RTL, the constraints, the clock tree targets and the testbench are
+unchanged in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Both levels were laid out in LVT with RVT barred, so logic off the
+       critical paths leaked at LVT. Logic leakage read 487.9 uW (slice) and
+       347.1 uW (top) at SS.
+     - major
+     - RVT is admitted. After the tree and on global routes the slack beyond
+       a margin goes to leakage before hold repair, and setup repair moves a
+       cell to LVT or SLVT only where a path needs it. The clock trees stay
+       LVT.
+     - ``make check-cell-origin`` (threshold mix and leakage at SS and FF),
+       run record "Power and area recovery"
+   * - P2
+     - The top's global route repair buffered 2,732 nets into or over the
+       slices against switching neighbours (3,518 ``load_slew`` buffers),
+       which no sign-off check or limit asks for.
+     - major
+     - The layout hooks turn those cures off in every stage that repairs.
+       Slew, capacitance and fanout repair stay.
+     - ``make check-cell-origin``, sign-off's electrical check
+   * - P3
+     - Timing-driven placement kept the buffers that it put in on estimated
+       wires (1,891 at the top, 1,203 in a slice).
+     - minor
+     - Placement keeps no resizing. The repairs after stitching and after
+       the tree buffer what a limit or a path needs.
+     - ``make check-cell-origin``
+   * - P4
+     - Hold repair also padded ends that met the margin. At the top's global
+       route step one end missed and 1,208 buffers went in. The top carried
+       3,451 hold buffers, the slice 855.
+     - major
+     - Hold repair treats only ends that miss the margin and may take the
+       RVT delay cells, which the other repairs keep off.
+     - ``make check-cell-origin`` (hold buffers), sign-off's slack check
+   * - P5
+     - The hold margins (16 ps at the top, 8 ps more at its scan inputs,
+       14 ps in the slice) were not derived from a measurement of the layouts
+       they protected.
+     - minor
+     - ``make check-port-hold`` compares flat timing with the top alone at
+       every port (worst 4.3 ps, at ``scan_in[9]``). The margins are the
+       measured loss from the global route step to sign-off plus an
+       allowance (slice 6 ps, top 5 ps), and 6 ps more at the scan inputs.
+     - ``make check-port-hold``, flat timing, run record "Power and area
+       recovery"
+   * - P6
+     - With the smaller margin, a rerouted clock leaf left a slice scan hop
+       at -15.8 ps after the global route step's hold repair.
+     - major
+     - The global route step repairs hold once more on the rerouted nets.
+     - the slice's global route report, sign-off's slack check
+   * - P7
+     - The slice's timing model carries no leakage, so the top's sign-off
+       power leaves the slices' leakage out.
+     - minor
+     - Not changed. The cell origin check's block table adds the slice's own
+       leakage four times.
+     - ``make check-cell-origin``

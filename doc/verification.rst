@@ -607,6 +607,30 @@ must stay within its share and the sum of both within 3%, for each rail. The
 check notes a report whose DEF differs from the one now on disk, since its
 figures then belong to an earlier layout.
 
+Cells by origin
+~~~~~~~~~~~~~~~
+
+``make check-cell-origin`` divides each routed level's placed cells by
+origin: synthesized cells as mapped, resized or moved to another threshold,
+scan flops, clock gates, clock tree, port buffers, hold buffers, setup
+repair, slew and load repair (in placement and later), long-wire repeaters,
+rebuilt logic and ties. An added cell goes to the first stage database that
+holds it and to the kind that its name gives. A name of no known kind fails
+the check. It also gives the threshold mix by count and area and the leakage
+of every cell at SS and at FF from the timer. Its total must equal the
+``placed_cells`` of the level's sign-off report, which counts core cells with
+a signal pin, so it runs after the sign-off runs.
+
+Hold by port
+~~~~~~~~~~~~
+
+``make check-port-hold`` times the worst hold at FF from every top input
+port and through every slice pin, once in the top alone (the slice as its
+timing view) and once flat, and once for each slice port in the slice alone.
+It prints the difference, flat minus alone, for each pin and group. A pin
+that is read on one side only, or a slack that can't be parsed, fails the
+check. The layout's hold margins at the top's ports are taken from it.
+
 Running
 ~~~~~~~
 
@@ -623,6 +647,9 @@ Target                   Inputs                                               Ti
 ``check-model-exceptions`` the top's routed database and the slice's views    20 s
 ``checks-layout``        all of the above
 ``checks-layout-bad``    every check on its bad case                          30 s
+``check-cell-origin``    every stage database of both levels, both levels'    10 s
+                         sign-off reports
+``check-port-hold``      both levels' ``final/`` databases, the slice's views 25 s
 ======================== ==================================================== ========
 
 Other inputs can be named on the command line (``CHECK_TOP``, ``CHECK_SLICE``,
@@ -654,6 +681,13 @@ wires over the slices          ``wire_over_slice.def`` with ``slice_outline.lef`
                                over ``u_slice0`` must fail.
 timing model exceptions        the top's constraints with ``model_exception_port.sdc`` appended,
                                a ``-to`` exception on ``trig_valid``: it must fail on that port.
+cells by origin                ``cell_origin_small`` (19 cells) with ``cell_origin_unknown_final.tsv``
+                               (a cell of no known kind) and ``cell_origin_count_off.json`` (a
+                               sign-off count one too high): both must fail
+                               (``check-cell-origin-bad``).
+hold by port                   ``port_hold_flat_missing.txt`` (a slice pin missing from the flat
+                               reading) and ``port_hold_flat_unparsed.txt`` (a slack with a
+                               unit): both must fail (``check-port-hold-bad``).
 ============================== ===================================================================
 
 Timing model exceptions
