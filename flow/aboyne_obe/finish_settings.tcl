@@ -41,16 +41,17 @@ set recover_margin_routed 15
 # The layout steps also time what the shift mode holds tighter. There the
 # resets are plain inputs with no hold budget, and their removal is checked.
 set layout_sdc_drop [list "*set_case_analysis*$scan_enable*" "*set_false_path -hold -from*rst_n*"]
-# The scan inputs take 6 ps more hold in the layout steps. On the routed
-# layouts of release 1.0.1 flat timing read hold from scan_in[9] 4.3 ps worse
-# than the top alone, because the slice's FF view reads its scan_in[1] check
-# optimistic, and 1.7 ps allow for the next layout. Every other port read
-# within 0.6 ps, which the margin above covers (make check-port-hold).
+# The inputs on the core clock take 19 ps more hold in the layout steps.
+# Flat timing counts their budgets from the mean arrival over the slices'
+# registers too, and on the first layout with RVT it read hold from every one
+# of them 16.7 to 16.9 ps worse than the top alone (feed_tvalid -2.5 ps flat),
+# and 2.1 ps allow for the next layout. The register port's inputs read the
+# same in both (make check-port-hold).
 set layout_sdc_lines [list "set_false_path -from \[get_ports $scan_enable\]" \
   {set_input_delay {*}$core -min 0 [get_ports rst_n]} \
   {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]} \
-  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -6 [get_ports [format {scan_in[%d]} $chain]]}} \
-  {set_input_delay {*}$port -min -6 [get_ports {scan_in[23]}]}]
+  {set_input_delay {*}$core -min -19 [get_ports {feed_tvalid feed_tdata[*] trig_ready}]} \
+  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -19 [get_ports [format {scan_in[%d]} $chain]]}}]
 
 # routing
 set slice_cover_layer M6
