@@ -511,7 +511,10 @@ unchanged in release 1.1.
      - ``make check-port-hold`` compares flat timing with the top alone at
        every port (worst 4.3 ps, at ``scan_in[9]``). The margins are the
        measured loss from the global route step to sign-off plus an
-       allowance (slice 6 ps, top 5 ps), and 6 ps more at the scan inputs.
+       allowance (slice 6 ps, top 5 ps). The top's inputs on the core clock
+       take 19 ps more, because flat timing read them 16.9 ps worse than the
+       top alone on the first layout with RVT (flat hold -2.5 ps at
+       ``feed_tvalid``).
      - ``make check-port-hold``, flat timing, run record "Power and area
        recovery"
    * - P6

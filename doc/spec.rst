@@ -753,9 +753,9 @@ Logic is RVT wherever its paths allow, and the layout steps move a cell to
 LVT or SLVT only where a path needs it, to keep leakage low. The clock trees
 are LVT, because the insertion budget leaves no room for slower buffers.
 Hold is repaired with the margin that sign-off was measured to take from the
-global route step (6 ps in the slice, 5 ps at the top) and, at the top's scan
-inputs, 6 ps more for the difference between flat timing and the top alone
-(run record "Power and area recovery"). The slices route signals on M1 to M5. The top routes on M1 to M7, over the slices
+global route step (6 ps in the slice, 5 ps at the top) and, at the top's
+inputs on the core clock, 19 ps more for the difference between flat timing
+and the top alone (run record "Power and area recovery"). The slices route signals on M1 to M5. The top routes on M1 to M7, over the slices
 on M6 and M7. M8 and M9 carry only power.
 
 Power and IR drop

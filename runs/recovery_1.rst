@@ -79,13 +79,13 @@ the old 8 ps scan margin came from an earlier layout and did not reproduce.
 Inside each level flat timing read the same hold as the level alone. The
 remaining difference is between the global route step and sign-off:
 
-=========== ======================== ========================= ==========
-Level       Release 1.0.1            First layout with RVT     Margin now
-=========== ======================== ========================= ==========
-slice       14.0 to 12.6 ps (1.4)    5.4 to 2.0 ps (3.4)       6 ps
-top         16.0 to 14.9 ps (1.1)    5.3 to 1.0 ps (4.3)       5 ps
-top scan in 4.3 ps flat difference                                 +6 ps
-=========== ======================== ========================= ==========
+=============== ======================== ========================= ==========
+Level           Release 1.0.1            First layout with RVT     Margin now
+=============== ======================== ========================= ==========
+slice           14.0 to 12.6 ps (1.4)    5.4 to 2.0 ps (3.4)       6 ps
+top             16.0 to 14.9 ps (1.1)    5.3 to 1.0 ps (4.3)       5 ps
+top core inputs 4.3 ps flat difference   16.9 ps flat difference   +19 ps
+=============== ======================== ========================= ==========
 
 Leakage recovery comes before hold repair. After the tree and setup repair,
 ``repair_timing -recover_power 100`` gives the slack beyond a margin to
@@ -127,7 +127,62 @@ global route (-15.8 ps on a scan hop whose capture leaf was rerouted after
 hold repair). The global route step now repairs hold once more on the
 rerouted nets.
 
+The first whole run of these layouts (clean clone of ``81f2f10``) passed
+every check of the slices and every check of the tops but ``rebuilt`` (the
+committed views were those of release 1.0.1), and flat timing read hold at
+FF -2.5 ps from ``feed_tvalid``. The port hold check on that run read every
+input on the core clock 16.7 to 16.9 ps worse in flat timing than in the top
+alone: flat timing counts their budgets from the mean arrival over the
+slices' registers too, and the new top's tree sat further from that mean.
+Those inputs now take 19 ps more hold in the layout steps, in place of the
+6 ps at the scan inputs alone, and the views were renewed.
+
 Release runs
 ------------
 
-RESULTS
+A clean clone of ``8432e61``, with an empty ``build/``, ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`` in about 45 minutes::
+
+  SIGNOFF PASS obe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS aboyne_obe: 30 passed; not applicable: frozen, antenna, faults, record
+  SIGNOFF PASS obe_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS aboyne_obe_eco: 31 passed; not applicable: antenna, faults, record
+  signoff: 26 passed, 1 failed
+
+The failed step is ``check-clamp-reserve``, the listed miss. The release bars
+(``--release``) were not run on these layouts.
+
+=============================== ============= ============= ============= =============
+Figure                          slice         top           ECO slice     ECO top
+=============================== ============= ============= ============= =============
+setup slack, SS                 +35.8 ps      +18.1 ps      +27.3 ps      +18.1 ps
+hold slack, FF                  +2.0 ps       +3.9 ps       +2.7 ps       +3.9 ps
+placed cells                    27,507        12,697        27,630        12,697
+cell area                       5,188 um2     2,433 um2     5,203 um2     2,433 um2
+workload power, SS (estimate)   82.58 mW      372.10 mW     82.56 mW      371.98 mW
+mutants                         30/30, 20/20  29/30, 20/20  30/30, 20/20  29/30, 20/20
+=============================== ============= ============= ============= =============
+
+Flat timing read setup +26.3 ps and hold +5.0 ps (ECO +18.5 ps and
++5.0 ps), clock insertion 529.9 ps at SS with 66.8 ps of skew, SLVT 6.0%
+(ECO 6.3%) and IR drop 1.80% + 0.68% on VDD. The ECO stage ran unchanged on
+the new base slice. It added 124 cells and moved none, removed one, and gave
+23 base cells their SLVT twins (its script swaps LVT or RVT cells to SLVT).
+The cell origin tables of both releases are in ``runs/cell_origin_1.0.1.txt``
+and ``runs/cell_origin_1.1.txt``:
+
+================================ =========== =========== =========== ===========
+Figure                           slice 1.0.1 slice 1.1   top 1.0.1   top 1.1
+================================ =========== =========== =========== ===========
+placed cells                     27,991      27,507      19,563      12,697
+hold buffers                     855         108         3,451       565
+slew and load repair buffers     1,220       733         5,409       719
+logic leakage at SS              487.9 uW    253.5 uW    347.1 uW    71.2 uW
+logic leakage at FF              29.2 uW     21.4 uW     23.9 uW     5.2 uW
+================================ =========== =========== =========== ===========
+
+Two aims were missed. The block holds 122,725 placed cells, above the aim of
+120,000. The slice's logic leakage fell by 48% at SS and 27% at FF, short of
+half, because setup repair on global routes moved 1,791 cells to SLVT, and
+these give 57% of its logic leakage at SS. A recovery from SLVT to LVT on
+the routed layout was not tried.

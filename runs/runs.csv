@@ -50,3 +50,7 @@ slice-signoff-7,obe_slice,whole sign-off,25.75,not given,12.60,not run,0,13207,5
 top-signoff-7,aboyne_obe,whole sign-off,40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_7.rst
 eco-slice-signoff-7,obe_slice_eco,whole sign-off,25.74,not given,11.16,not run,0,13207,not given,not given,runs/signoff_7.rst
 eco-top-signoff-7,aboyne_obe_eco,whole sign-off,40.41,not given,14.93,not run,0,101181,70.8,19571,runs/signoff_7.rst
+slice-signoff-8,obe_slice,whole sign-off,35.78,not given,2.03,not run,0,13207,57.0,27507,runs/recovery_1.rst
+top-signoff-8,aboyne_obe,whole sign-off,18.14,not given,3.93,not run,0,101181,70.3,12697,runs/recovery_1.rst
+eco-slice-signoff-8,obe_slice_eco,whole sign-off,27.29,not given,2.65,not run,0,13207,57.1,27630,runs/recovery_1.rst
+eco-top-signoff-8,aboyne_obe_eco,whole sign-off,18.14,not given,3.93,not run,0,101181,70.3,12697,runs/recovery_1.rst

@@ -19,37 +19,62 @@ view of each level.
 
 ## Status
 
-**Release 1.0.1.** All four levels, `obe_slice`, `aboyne_obe`,
+**Release 1.1.** All four levels, `obe_slice`, `aboyne_obe`,
 `obe_slice_eco` and `aboyne_obe_eco`, give SIGNOFF PASS in one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `6fe15d4`, and again with
-sign-off's release bars (`--release`) on the same layouts at `dbecb4b`
-(run record runs/signoff_7.rst, figures in runs/signoff.csv). The own checks
-pass but the listed clamp reserve miss below. The layouts are those of the
-scripts of commit `4694b7a`; no RTL or layout script has changed since.
+SIGNOFF_FLAGS=--record` from a clean checkout of `8432e61` (run record
+runs/recovery_1.rst, figures in runs/signoff.csv). The own checks pass but
+the listed clamp reserve miss below (`signoff: 26 passed, 1 failed`). The
+release bars (`--release`) were not run on these layouts. Release 1.1
+changes no RTL, constraint, clock tree target or testbench file. Its layouts
+admit RVT, give spare setup slack to leakage before hold repair, and leave
+out the buffers that no limit asked for.
 
 | Target (the specification's) | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| core clock, slice | setup and hold slack >= 0 | +25.8 ps setup (SS), +12.6 ps hold (FF) | +25.7 ps setup, +11.2 ps hold |
-| core clock, top | setup and hold slack >= 0 | +40.4 ps setup, +14.9 ps hold | +40.4 ps setup, +14.9 ps hold |
-| core clock, flat over both levels | slack >= 0 | +12.4 ps setup, +12.8 ps hold | +10.1 ps setup, +11.3 ps hold |
+| core clock, slice | setup and hold slack >= 0 | +35.8 ps setup (SS), +2.0 ps hold (FF) | +27.3 ps setup, +2.7 ps hold |
+| core clock, top | setup and hold slack >= 0 | +18.1 ps setup, +3.9 ps hold | +18.1 ps setup, +3.9 ps hold |
+| core clock, flat over both levels | slack >= 0 | +26.3 ps setup, +5.0 ps hold | +18.5 ps setup, +5.0 ps hold |
 | throughput | 1,000 messages per 1,000 cycles | 1,000 | 1,000 |
 | message-to-trigger latency | at most 18 cycles | 16 | 16 |
-| cells, slice (estimate) | about 24,000 | 24,850 synthesized | 24,700 synthesized |
-| cells, whole block (estimate) | about 112,000 | 109,210 synthesized | as base, 129 cells added per slice |
-| ECO size | at most 200 cells added or moved per slice | | 129 added + 0 moved = 129; 1 removed, 30 resized in place (SLVT twins) |
+| cells, slice (estimate) | about 24,000 | 27,507 placed, 24,850 synthesized | 27,630 placed, 24,700 synthesized |
+| cells, whole block (estimate) | about 112,000 | 122,725 placed, 109,210 synthesized | 123,217 placed |
+| ECO size | at most 200 cells added or moved per slice | | 124 added + 0 moved = 124; 1 removed, 23 resized in place (SLVT twins) |
 | ECO frozen objects | macros, clock tree, placement outside the change | | slice: frozen passes; top: frozen (netlist) passes, DEF equal to the base's |
 | ECO equivalence | routed netlist equal to the patched RTL | | proved (sign-off equiv and rtl, `make equiv-slice-eco`) |
-| SLVT share | at most 32% | 2.4% | 2.6% |
+| SLVT share | at most 32% | 6.0% | 6.3% |
 | slice utilization | 54% | 53.42% at the floorplan | same floorplan |
 | channels between slices | at most 10 um | 9.996 um | same floorplan |
 | routing layers | slice M1-M5, top M1-M7 | as limited; top M6 kept off the slices | as limited |
-| clock insertion over the block | at most 595 ps | 528.1 ps at SS, flat | 528.1 ps |
-| clock skew over the block | at most 100 ps | 54.9 ps at SS, 36.5 ps at FF, register file pins included | 54.9 ps, 36.7 ps |
-| static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.81% = 2.49% (VDD) | 0.68% + 1.81% = 2.49% |
+| clock insertion over the block | at most 595 ps | 529.9 ps at SS, flat | 529.9 ps |
+| clock skew over the block | at most 100 ps | 66.8 ps at SS, 45.9 ps at FF, register file pins included | 66.3 ps, 45.7 ps |
+| static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.80% = 2.48% (VDD) | as base |
 | mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | slice 30/30, 20/20; top 29/30, 20/20 |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
 | scan chains | every chain shifts | 4 slice and 24 top chains | the same, new flops included |
 | outputs after reset | no control output unknown | none, RTL and routed netlists | none, routed netlists |
+
+### Release 1.0.1 against 1.1
+
+Cells, thresholds and leakage come from `make check-cell-origin`
+(runs/cell_origin_1.0.1.txt and runs/cell_origin_1.1.txt), whose totals
+equal sign-off's placed cells. Logic leakage counts standard cells without
+macros, at the timer's default activity. Workload power and slack are
+sign-off's. The top's figures leave the slices out, since the slice's timing
+model carries no leakage.
+
+| Figure | slice 1.0.1 | slice 1.1 | top 1.0.1 | top 1.1 |
+|---|---|---|---|---|
+| placed cells | 27,991 | 27,507 | 19,563 | 12,697 |
+| hold buffers | 855 | 108 | 3,451 | 565 |
+| cells RVT / LVT / SLVT | 0 / 98.1 / 1.9% | 80.9 / 12.6 / 6.5% | 0 / 95.0 / 5.0% | 88.8 / 9.5 / 1.7% |
+| logic leakage, SS | 487.9 uW | 253.5 uW (-48%) | 347.1 uW | 71.2 uW (-79%) |
+| logic leakage, FF | 29.2 uW | 21.4 uW (-27%) | 23.9 uW | 5.2 uW (-78%) |
+| workload power, SS (estimate) | 83.03 mW | 82.58 mW | 374.93 mW | 372.10 mW |
+| setup slack, SS | +25.8 ps | +35.8 ps | +40.4 ps | +18.1 ps |
+| hold slack, FF | +12.6 ps | +2.0 ps | +14.9 ps | +3.9 ps |
+
+Over the whole block, placed cells fell from 131,527 to 122,725 and hold
+buffers from 6,871 to 997.
 
 Figures that rest on the macros' typical-only Liberty views (the register
 files' and the table macros' timing and power) are estimates. Bench,
@@ -80,10 +105,27 @@ layouts, which `make signoff` runs after the sign-off runs.
 - Flat timing reads each level's own extraction. The top keeps its signals
   off M6 over the slices; its M7 over the slices is not counted against the
   slices' M5 (runs/coupling.rst).
-- The top repairs hold with 16 ps to spare and gives its scan inputs 8 ps
-  more in the layout steps, because flat timing reads those ports up to
-  15 ps worse than the top alone; hops within a top leaf take buffers that
-  a margin at those ports alone would spare.
+- Placed cells over the block are 122,725, above the aim of 120,000 and
+  the specification's estimate of about 112,000. Synthesis maps 109,210
+  cells, scan swaps and the clock trees add about 3,500, the port buffers
+  1,100, and the repairs after stitching about 7,900 (setup, slew and load
+  buffers, most of them in the slices, whose wide selects and enables need
+  buffer trees for slew and load).
+- The slice's logic leakage fell by 48% at SS and 27% at FF, short of the
+  aim of half at both corners. Its 1,791 SLVT cells (6.5%) give 57% of its
+  logic leakage at SS: setup repair on global routes moved cells on the
+  paths that recovery had left near the margin to SLVT rather than back to
+  LVT. A recovery from SLVT to LVT on the routed, extracted layout, between
+  masters of the same outline, was not tried. The top's leakage fell by 79%.
+- The release bars (`--release`) were not run on the release 1.1 layouts,
+  and the hand-off folders were not rebuilt from them.
+- The top's inputs on the core clock take 19 ps more hold in the layout
+  steps, because flat timing counts their budgets from the mean arrival over
+  the slices' registers as well and read them 15.7 to 16.9 ps worse than the
+  top alone (runs/port_hold_1.1.txt).
+- A random mutant draw with seed 2 is reported to leave operations in flight
+  two ticks beyond the looked-up level untested. The testbench is locked for
+  this release, so no bench run was added, and the draw was not rerun here.
 - One mutant survives at the top in both revisions (the initialization
   sweep's order, which the interface leaves free).
 - Sign-off counts 902 rerouted nets in the ECO slice: 234 nets of the change
