@@ -149,8 +149,10 @@ SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`` in about 45 minutes::
   SIGNOFF PASS aboyne_obe_eco: 31 passed; not applicable: antenna, faults, record
   signoff: 26 passed, 1 failed
 
-The failed step is ``check-clamp-reserve``, the listed miss. The release bars
-(``--release``) were not run on these layouts.
+The failed step is ``check-clamp-reserve``, the listed miss. ``make signoff
+SIGNOFF_FLAGS=--release`` on the same layouts (``fb3bf24``, documents only
+since ``8432e61``) gave SIGNOFF PASS at all four levels with the release bars
+(obe_slice 29, aboyne_obe 31, obe_slice_eco 30, aboyne_obe_eco 32 passed).
 
 =============================== ============= ============= ============= =============
 Figure                          slice         top           ECO slice     ECO top

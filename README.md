@@ -23,8 +23,9 @@ view of each level.
 `obe_slice_eco` and `aboyne_obe_eco`, give SIGNOFF PASS in one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of `8432e61` (run record
 runs/recovery_1.rst, figures in runs/signoff.csv). The own checks pass but
-the listed clamp reserve miss below (`signoff: 26 passed, 1 failed`). The
-release bars (`--release`) were not run on these layouts. Release 1.1
+the listed clamp reserve miss below (`signoff: 26 passed, 1 failed`).
+`make signoff SIGNOFF_FLAGS=--release` on the same layouts, at `fb3bf24`,
+gave SIGNOFF PASS at all four levels with the release bars. Release 1.1
 changes no RTL, constraint, clock tree target or testbench file. Its layouts
 admit RVT, give spare setup slack to leakage before hold repair, and leave
 out the buffers that no limit asked for.
@@ -117,8 +118,8 @@ layouts, which `make signoff` runs after the sign-off runs.
   paths that recovery had left near the margin to SLVT rather than back to
   LVT. A recovery from SLVT to LVT on the routed, extracted layout, between
   masters of the same outline, was not tried. The top's leakage fell by 79%.
-- The release bars (`--release`) were not run on the release 1.1 layouts,
-  and the hand-off folders were not rebuilt from them.
+- The hand-off folders (`make handoff`) were not rebuilt from the release
+  1.1 layouts.
 - The top's inputs on the core clock take 19 ps more hold in the layout
   steps, because flat timing counts their budgets from the mean arrival over
   the slices' registers as well and read them 15.7 to 16.9 ps worse than the
