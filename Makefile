@@ -188,7 +188,34 @@ $(ECO_DESIGNS) &: $(ECO_TREE).sha256
 	python3 -c "$$eco_design_json" $(ECO_TREE) designs/obe_slice.json $(word 1,$(ECO_DESIGNS))
 	python3 -c "$$eco_design_json" $(ECO_TREE) design.json $(word 2,$(ECO_DESIGNS))
 
+
+# Second ECO revision: the first ECO revision's copy with the clear patches
+# on top (eco/clear_rtl.patch, then eco/clear_bench.patch, which changes the
+# reference model and adds the bench's cases), in build/eco2/tree, and design
+# JSONs that name that copy.
+ECO2_TREE := build/eco2/tree
+ECO2_PATCHES = $(ECO_PATCHES) eco/clear_rtl.patch $(wildcard eco/clear_bench.patch)
+ECO2_DESIGNS := build/eco2/obe_slice.json build/eco2/aboyne_obe.json
+
+.PHONY: eco2-tree
+eco2-tree: $(ECO2_DESIGNS)
+
+$(ECO2_TREE).sha256: FORCE
+	$(call stamp,$@,$(ECO_COPIED) $(ECO2_PATCHES),$(ECO2_PATCHES))
+
+$(ECO2_DESIGNS) &: $(ECO2_TREE).sha256
+	rm -rf $(ECO2_TREE) $(ECO2_DESIGNS)
+	mkdir -p $(ECO2_TREE)
+	cp --parents $(ECO_COPIED) $(ECO2_TREE)/
+	for patch in $(ECO2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO2_TREE) -p1 --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	python3 -c "$$eco_design_json" $(ECO2_TREE) designs/obe_slice.json $(word 1,$(ECO2_DESIGNS))
+	python3 -c "$$eco_design_json" $(ECO2_TREE) design.json $(word 2,$(ECO2_DESIGNS))
+
 -include tools/eco.mk
+-include tools/eco2.mk
 
 # The ECO slice's final stage writes its database and netlist beside the DEF,
 # and the ECO top's GDS step copies the base top's files beside its GDS. These

@@ -243,7 +243,9 @@ Address    Register                  Access Contents
 0x001      ``RANGE_ERRORS``          RO     messages dropped for a field out of range
 0x002      ``LIVE_ADD_ERRORS``       RO     adds to a live reference
 0x003      ``EMPTY_SLOT_ERRORS``     RO     modify, execute or delete of an empty reference
-0xS00      ``SLICE_STATUS``          RO     [0] ``CLAMPED``, 0 in the base revision
+0xS00      ``SLICE_STATUS``          RO/W1C [0] ``CLAMPED``: 0 in the base revision, RO in
+                                            the first ECO revision, write-one-to-clear
+                                            in the second
 0xS01      ``OVERFLOW_COUNT``        RO     level operations that carried out of a field
 0xS10+4i   ``TRIG_ENABLE``           RW     [0] spread, [1] imbalance, [2] crossing
 0xS11+4i   ``SPREAD_THRESHOLD``      RW     [6:0] ticks
@@ -262,6 +264,17 @@ does not clear it. The register reset alone leaves it as it is. The counts,
 the zero-level rule and ``OVERFLOW_COUNT`` are as in the base revision, and a
 clamped operation still counts there.
 
+In the second ECO revision ``CLAMPED`` is write-one-to-clear, and everything
+else is as in the first ECO revision. A register write to ``0xS00`` with data
+bit 0 set clears that slice's ``CLAMPED``; with bit 0 clear the write changes
+nothing, and the other data bits are ignored. A read never clears the flag.
+The core reset clears it, and the register reset alone leaves it. The clear
+takes effect in one core-clock cycle, the clear's cycle. After a clear the
+flag is set exactly when a clamping execute of that slice took effect in the
+clear's cycle or later: where both fall in one cycle, the set wins. The base
+and the first ECO revision keep the register read-only, and a write to it
+there changes nothing.
+
 Accesses that meet
 ------------------
 
@@ -278,6 +291,18 @@ Accesses that meet
 * A register access and ``reg_rst_n``: ``reg_ack`` falls at once and the port
   returns to idle. A write in progress is carried out fully or not at all, and
   the master must repeat the access.
+* A ``CLAMPED`` clear (second ECO revision) and a clamping execute in flight:
+  the register port is asynchronous to the feed, so seen from the ports their
+  order is free, and the flag may read either 0 or 1 afterwards. An execute
+  whose feed word is accepted after the clear's ``reg_ack`` has risen takes
+  effect after the clear, so if it clamps the flag is left set.
+* A ``CLAMPED`` clear and ``reg_rst_n``: the clear is carried out fully or
+  not at all, like any write, and the master must repeat it. The repeat can
+  clear a clamp that took effect in between, so software reads
+  ``SLICE_STATUS`` before it repeats the clear.
+* A ``CLAMPED`` clear and ``rst_n``: a clear that waits through the core
+  reset is served during initialization and clears a flag that the reset has
+  already cleared.
 
 Resets
 ------
