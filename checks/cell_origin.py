@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-STAGES = ("place", "stitch", "cts", "groute", "final")
+STAGES = ("place", "spares", "stitch", "cts", "groute", "final")
 CORNERS = ("SS", "FF")
 FLAVOURS = ("R", "L", "SL")
 
@@ -40,6 +40,7 @@ ROWS = (
     ("design", "slew, load and fanout repair (load_slew*, max_cap*)"),
     ("wire", "long-wire repeaters (wire*, max_length*)"),
     ("remap", "rebuilt logic (remap*)"),
+    ("spare", "spare cells (spare_*, their tie cells included)"),
     ("tie", "tie cells"),
 )
 
@@ -241,6 +242,9 @@ def classify(level, synth, stages):
             origin[name] = (row, "synth")
             continue
         stage = first[name]
+        if name.startswith("spare_"):
+            origin[name] = ("spare", stage)
+            continue
         if master.startswith("TIE"):
             origin[name] = ("tie", stage)
             continue
@@ -336,6 +340,10 @@ def print_level(summary, out):
           f"and {notes['gate_changed']} clock gates differ from synthesis.", file=out)
     print(f"Synthesis mapped {summary['synth_cells']} standard cells, of which repair removed "
           f"{summary['synth_removed']}.", file=out)
+    spare = summary["rows"]["spare"]
+    spare_cells = sum(spare["columns"].values())
+    print(f"Without its {spare_cells} spare cells ({spare['area']:.2f} um2) the level has "
+          f"{summary['placed'] - spare_cells} placed cells and {summary['area'] - spare['area']:.2f} um2.", file=out)
     print(file=out)
 
     print(f"{'threshold':10}{'cells':>8}{'share':>8}{'area um2':>11}{'share':>8}", file=out)

@@ -8,6 +8,7 @@ source flow/common/clock.tcl
 source flow/common/report.tcl
 source flow/common/hooks.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/stitch/aboyne_obe.odb
@@ -59,6 +60,9 @@ estimate_parasitics -placement
 foreach {clock chains} $scan_chain_clocks {
   scan_hop_report $clock $chains $hold_margin
 }
+
+# Spare flops are held once the tree and the chains stand.
+spares_hold 1
 
 # repair
 repair_design

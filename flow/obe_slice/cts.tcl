@@ -9,6 +9,7 @@ source flow/common/macro_clock.tcl
 source flow/common/report.tcl
 source flow/common/hooks.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/stitch/obe_slice.odb
@@ -53,6 +54,9 @@ estimate_parasitics -placement
 foreach {clock chains} $scan_chain_clocks {
   scan_hop_report $clock $chains $hold_margin
 }
+
+# Spare flops are held once the tree and the chains stand.
+spares_hold 1
 
 # repair
 repair_design

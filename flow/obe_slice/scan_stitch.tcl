@@ -6,7 +6,7 @@ source flow/common/hooks.tcl
 source flow/common/scan.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/place/obe_slice.odb
+read_db $build_dir/spares/obe_slice.odb
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
