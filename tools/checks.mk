@@ -226,7 +226,7 @@ check-port-hold-bad:
 CELL_ORIGIN_BUILD ?= build
 CELL_ORIGIN_SIGNOFF ?= build/signoff_full
 CELL_ORIGIN_OUT = $(CHECKS_OUT)/cell_origin
-CELL_ORIGIN_STAGES = place stitch cts groute final
+CELL_ORIGIN_STAGES = place spares stitch cts groute final
 CELL_ORIGIN_SESSION = CELL_ORIGIN_BUILD=$(CELL_ORIGIN_BUILD) $(CHECK_RUN) checks/cell_origin.tcl
 
 .PHONY: check-cell-origin check-cell-origin-bad

@@ -18,6 +18,7 @@ SLICE_SDC = constraints/obe_slice_func.sdc
 TOP_SDC = constraints/aboyne_obe_func.sdc
 PLATFORM_TCL = flow/common/platform.tcl
 SCAN_TCL = flow/common/scan.tcl
+SPARES_TCL = flow/common/spares.tcl
 REPORT_TCL = flow/common/report.tcl flow/common/gate.tcl
 REPAIR_TCL = flow/common/corners.tcl flow/common/sdc_copy.tcl flow/common/clock.tcl flow/common/report.tcl
 SLICE_FINISH_SETTINGS = flow/obe_slice/settings.tcl flow/obe_slice/finish_settings.tcl
@@ -33,10 +34,10 @@ STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(PNR_VERSION
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE floorplan-slice pdn-slice scan-slice place-slice stitch-slice timing-slice \
+.PHONY: FORCE floorplan-slice pdn-slice scan-slice place-slice spares-slice stitch-slice timing-slice \
 	cts-slice groute-slice route-slice final-slice gds-slice views-slice picture-routed-slice \
 	abstract-slice check-floorplan-slice check-floorplan-bad check-gate-bad layout-ci-slice picture-slice \
-	floorplan-top pdn-top scan-top place-top stitch-top timing-top check-floorplan-top picture-top \
+	floorplan-top pdn-top scan-top place-top spares-top stitch-top timing-top check-floorplan-top picture-top \
 	cts-top groute-top route-top final-top gds-top picture-routed-top views-top handoff
 FORCE:
 
@@ -61,7 +62,12 @@ $(SLICE_LAYOUT)/place/inputs.sum: $(SLICE_LAYOUT)/scan_swap/obe_slice.odb $(SLIC
 $(SLICE_LAYOUT)/place/obe_slice.odb: $(SLICE_LAYOUT)/place/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/place.tcl
 
-$(SLICE_LAYOUT)/stitch/inputs.sum: $(SLICE_LAYOUT)/place/obe_slice.odb $(SLICE_SDC) flow/obe_slice/scan_stitch.tcl flow/obe_slice/pins.tcl $(SLICE_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
+$(SLICE_LAYOUT)/spares/inputs.sum: $(SLICE_LAYOUT)/place/obe_slice.odb flow/obe_slice/spares.tcl $(SLICE_SETTINGS) $(SPARES_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/spares/obe_slice.odb: $(SLICE_LAYOUT)/spares/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/spares.tcl
+
+$(SLICE_LAYOUT)/stitch/inputs.sum: $(SLICE_LAYOUT)/spares/obe_slice.odb $(SLICE_SDC) flow/obe_slice/scan_stitch.tcl flow/obe_slice/pins.tcl $(SLICE_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/stitch/obe_slice.odb: $(SLICE_LAYOUT)/stitch/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/scan_stitch.tcl
@@ -71,7 +77,7 @@ $(SLICE_LAYOUT)/timing/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_
 $(SLICE_LAYOUT)/timing/summary.txt: $(SLICE_LAYOUT)/timing/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/timing.tcl
 
-$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl flow/common/macro_clock.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
+$(SLICE_LAYOUT)/cts/inputs.sum: $(SLICE_LAYOUT)/stitch/obe_slice.odb $(SLICE_SDC) flow/obe_slice/cts.tcl flow/common/macro_clock.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) $(SPARES_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/cts/obe_slice.odb: $(SLICE_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/cts.tcl
@@ -133,6 +139,7 @@ floorplan-slice: $(SLICE_LAYOUT)/floorplan/obe_slice.odb
 pdn-slice: $(SLICE_LAYOUT)/pdn/obe_slice.odb
 scan-slice: $(SLICE_LAYOUT)/scan_swap/obe_slice.odb
 place-slice: $(SLICE_LAYOUT)/place/obe_slice.odb
+spares-slice: $(SLICE_LAYOUT)/spares/obe_slice.odb
 stitch-slice: $(SLICE_LAYOUT)/stitch/obe_slice.odb
 timing-slice: $(SLICE_LAYOUT)/timing/summary.txt
 abstract-slice: $(SLICE_VIEWS)
@@ -193,7 +200,12 @@ $(TOP_LAYOUT)/place/inputs.sum: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb $(TOP_SDC
 $(TOP_LAYOUT)/place/aboyne_obe.odb: $(TOP_LAYOUT)/place/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/place.tcl
 
-$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
+$(TOP_LAYOUT)/spares/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb flow/aboyne_obe/spares.tcl $(TOP_SETTINGS) $(SPARES_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/spares/aboyne_obe.odb: $(TOP_LAYOUT)/spares/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/spares.tcl
+
+$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/spares/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/stitch/aboyne_obe.odb: $(TOP_LAYOUT)/stitch/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_stitch.tcl
@@ -210,7 +222,7 @@ $(TOP_LAYOUT)/check/floorplan.txt: $(TOP_LAYOUT)/check/inputs.sum
 
 TOP_FINISH_SETTINGS = flow/aboyne_obe/settings.tcl flow/aboyne_obe/finish_settings.tcl
 
-$(TOP_LAYOUT)/cts/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(SLICE_ROUTED_VIEWS) $(TOP_SDC) flow/aboyne_obe/cts.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
+$(TOP_LAYOUT)/cts/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(SLICE_ROUTED_VIEWS) $(TOP_SDC) flow/aboyne_obe/cts.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) $(SPARES_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/cts/aboyne_obe.odb: $(TOP_LAYOUT)/cts/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/cts.tcl
@@ -294,6 +306,7 @@ floorplan-top: $(TOP_LAYOUT)/floorplan/aboyne_obe.odb
 pdn-top: $(TOP_LAYOUT)/pdn/aboyne_obe.odb
 scan-top: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb
 place-top: $(TOP_LAYOUT)/place/aboyne_obe.odb
+spares-top: $(TOP_LAYOUT)/spares/aboyne_obe.odb
 stitch-top: $(TOP_LAYOUT)/stitch/aboyne_obe.odb
 timing-top: $(TOP_LAYOUT)/timing/summary.txt
 check-floorplan-top: $(TOP_LAYOUT)/check/floorplan.txt
