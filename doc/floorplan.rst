@@ -240,6 +240,58 @@ and stitched as in the slice into seven chains of 605 or 606 flops on ``clk``
 (chains 16 to 22) and one chain of 83 flops on ``reg_clk`` (chain 23). No
 chain ends on the first stage of a synchronizer.
 
+Spare cells
+-----------
+
+Both levels hold spare cells in the base layers, so that a later logic fix
+can be made by changing metal and vias alone. The stage ``spares`` places
+them after global placement, before scan stitching, and the spare flops then
+join the chains and the clock tree like any other flop.
+
+Each cluster holds 16 cells. We picked the kinds that a small fix usually
+needs, with two of the cheapest ones because fixes most often need an extra
+inversion or a two-input gate. The kit has no multiplexer, so AO22 (or AOI22)
+with an inverter stands in for one.
+
+============ ======================== ===== ==========================================
+Kind         Cell                     Count Typical use
+============ ======================== ===== ==========================================
+inverter     ``INVx1_ASAP7_75t_R``    2     polarity, the select of a multiplexer
+buffer       ``BUFx2_ASAP7_75t_R``    1     a split load, a longer wire
+NAND2, NOR2  ``NAND2x1``, ``NOR2x1``  2 + 2 decode terms, enables
+AOI21, OAI21 ``AOI21x1``, ``OAI21x1`` 1 + 1 set and clear terms of a flag
+AOI22, AO22  ``AOI22x1``, ``AO22x1``  1 + 1 a two-way multiplexer
+XOR2, XNOR2  ``XOR2x1``, ``XNOR2x1``  1 + 1 compares, parity
+hold delay   ``HB1xp67_ASAP7_75t_R``  1     a hold fix without a new cell
+scan flop    ``SDFHx1_ASAP7_75t_R``   1     a new state bit, on the nearest clock leaf
+tie low      ``TIELOx1_ASAP7_75t_R``  1     holds every spare input of the cluster
+============ ======================== ===== ==========================================
+
+All spares are RVT, like most of the logic, because their leakage is paid
+for as long as they stay unused. Every input of a cluster is tied to its own
+tie cell (net ``spare_NN_low``) and every output is left open. Spares are
+placed FIRM and marked dont_touch, so that no later repair moves, resizes or
+removes them. The flops stay free until the tree is built, because the tree
+builder stops on a dont_touch sink, and are held from then on.
+
+The clusters stand on a grid over the core and beside the logic where fixes
+are most likely. Each point moves to the nearest spot clear of the macros
+and their halo. Instances are named ``spare_NN_kind_k``.
+
+============== ===== =================================================================================== ======== =====
+Level          Grid  Extra clusters                                                                      Clusters Cells
+============== ===== =================================================================================== ======== =====
+``obe_slice``  5 x 3 3 at the accumulate loop, 2 at the register block, 2 at trigger evaluation          22       352
+``aboyne_obe`` 4 x 2 2 at the parser, 2 at the dispatcher, 2 at the register port (flops on ``reg_clk``) 14       224
+============== ===== =================================================================================== ======== =====
+
+That is 1.3% of the slice's placed cells and 1.8% of the top's, within the
+1% to 2% that we aimed for. At the top the logic lies in strips between the
+macros and the slices, so the grid is coarse, and a point that lands within
+30 um of another cluster is dropped. In the slice the grid points keep 4 um
+off the macros, whose west edges carry all the pins. The cluster list with
+coordinates is written to ``spares/clusters.txt`` of each level's build.
+
 Checks
 ------
 

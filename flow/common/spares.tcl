@@ -101,7 +101,7 @@ proc spare_cluster {index x y kinds clock_net enable_net} {
       set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$number]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         switch [$mterm getName] {
