@@ -21,6 +21,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sims.mk
 -include tools/checks.mk
+-include tools/congestion.mk
 -include model/model.mk
 
 all: synth

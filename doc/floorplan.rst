@@ -289,7 +289,9 @@ That is 1.3% of the slice's placed cells and 1.8% of the top's, within the
 1% to 2% that we aimed for. At the top the logic lies in strips between the
 macros and the slices, so the grid is coarse, and a point that lands within
 30 um of another cluster is dropped. In the slice the grid points keep 4 um
-off the macros, whose west edges carry all the pins. The cluster list with
+off the macros, whose west edges carry all the pins, and out of the band in
+front of macro columns 0 and 1, where the global route overflows (run record
+"Slice, global route overflow"). The cluster list with
 coordinates is written to ``spares/clusters.txt`` of each level's build.
 
 Checks

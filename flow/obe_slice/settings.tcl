@@ -68,12 +68,13 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # A cluster of 16 (tie cell included) on a 5 x 3 grid and seven more beside
 # the accumulate loop, the register block and trigger evaluation: 22
 # clusters, 352 cells or 1.3% of the placed slice. Points keep 4 um off the
-# macros, whose west edges carry every pin.
+# macros, whose west edges carry every pin, and out of the band in front of
+# macro columns 0 and 1, where global route overflows (die frame, um).
 set spare_kinds {inv 2 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 aoi22 1 ao22 1 xor2 1 xnor2 1 delay 1 flop 1}
 set spare_grid {5 3}
 set spare_spacing 12.0
 set spare_halo 4.0
-set spare_keep_out {}
+set spare_keep_out {{34.77 33.63 49.02 63.84} {58.71 33.63 72.96 63.27}}
 set spare_clock clk
 set spare_near {u_level_pipe.acc_* 3 clk u_cfg.* 2 clk u_trigger_eval.* 2 clk}
 
