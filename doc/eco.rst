@@ -84,7 +84,7 @@ The ECO layout
 --------------
 
 The change is put into the signed-off, routed base slice by a scripted stage,
-not a new layout. ``make eco-slice`` runs it in four steps.
+not a new layout. ``make eco-slice`` runs it in seven steps.
 
 1. ``flow/obe_slice/eco_patch.py`` reads the base's routed netlist and the
    ECO netlist and simulates both from shared states: each register by name,
@@ -114,12 +114,36 @@ not a new layout. ``make eco-slice`` runs it in four steps.
    without moving anything: cells on paths under 15 ps of slack (estimated
    wires) take the SLVT master of their own LVT or RVT one, which has the
    same outline and pins, and the new cells are sized once more beside them.
-   The new cells are legalized with every base cell locked, and only the nets
-   whose pins changed are routed again. On the routed and extracted wires,
-   the cells and endpoint registers of paths still under 8 ps take their SLVT
-   twins too; no wire changes. The stage writes the twins it made to
-   ``route/slvt_twins.txt`` and prints the chains as they now stand.
-4. The base's own final, GDS and view steps run on the result.
+   The new cells are legalized with every base cell locked. The stage then
+   writes the patched, placed DEF (``route/patched.def``) and the nets whose
+   pins differ from the base's (``route/eco_nets.txt``), each marked as new,
+   as one that lost a pin, or as one that only gained pins. The first two
+   kinds lose their wires, and a net that only gained pins keeps them.
+4. ``flow/common/held_route.tcl`` routes those nets in a scratch session
+   read from the DEF, because the database file does not load there. Every
+   other net is made special with its wire shapes copied as special wires,
+   so the router treats it as fixed. Where held wires shut in a pin of the
+   new logic, the nearest held signal net is released and routed whole, and
+   so is a held net that a violation names or that lies nearest to one, for
+   up to eight rounds (``release_*`` in ``finish_settings.tcl``). The
+   released nets are added to the list as ``released``. The layers come from
+   ``held_route_layers``, and ``HELD_LAYERS`` can narrow them, for example to
+   ``M2-M3`` for a metal-only change.
+5. ``flow/common/def_splice.py`` puts the routed wires into the patched DEF.
+   A net that gained pins keeps its old wires and takes the new branch, as
+   long as the router left every old wire in place. Where it moved some of
+   them the net takes its routed wiring whole, because another routed net
+   can now lie where they were. The splice fails on a net that either DEF
+   lacks and on a line that it cannot parse.
+6. ``flow/obe_slice/eco_spliced.tcl`` reads the spliced DEF into a fresh
+   database and sets dont_touch on the spare cells again, since a DEF does
+   not carry it. It checks the wires for opens and the whole layout against
+   the routing rules, and on the extracted wires the cells and endpoint
+   registers of paths still under 8 ps take their SLVT twins; no wire
+   changes. It writes the twins to ``route/slvt_twins.txt``, the counts to
+   ``route/summary.txt``, prints the chains as they now stand, and saves
+   ``route/obe_slice.odb``.
+7. The base's own final, GDS and view steps run on the result.
 
 The steps of 2 and 3 and what each gained are recorded in the run record
 "ECO closure: setup at the accumulate and slew at op_data[1:0]".
@@ -139,9 +163,11 @@ Frozen objects
 At the slice, sign-off's ``[frozen]`` table starts from the base slice's
 routed DEF and keeps the clock tree, placement, ports, pins and outline. The
 new flops are listed as exceptions by name, and so is the one base gate that
-the patch removes. The router also rewires base nets near the new cells,
-which the table counts as rerouted nets but does not bound (run record
-"Rerouted nets of the ECO slice").
+the patch removes. The table counts every net whose wires differ from the
+base as rerouted but does not bound that number. With the held wires these
+are the nets of the stage's list and the nets released for it, where the
+router used to rewire several hundred base nets near the new cells (run
+record "Rerouted nets of the ECO slice").
 
 The top's own layout is the base top's, file for file, and only the slices'
 GDS and views change under it. Sign-off's frozen check refuses a DEF start

@@ -1,4 +1,4 @@
-# Book slice ECO: the clamp revision's cells into the routed base database
+# Book slice ECO: the clamp revision's cells placed into the routed base, out as a DEF
 
 source flow/obe_slice/settings.tcl
 source flow/obe_slice/finish_settings.tcl
@@ -8,7 +8,8 @@ source flow/common/scan.tcl
 source flow/common/report.tcl
 source flow/common/clock.tcl
 source flow/common/hooks.tcl
-set_thread_count $route_thread_count
+source flow/obe_slice/eco_swap.tcl
+set_thread_count $thread_count
 
 set eco_dir $::env(ECO_DIR)
 read_db $::env(ECO_BASE_DB)
@@ -26,6 +27,41 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set touched [dict create]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# every net's pins in the base, to find the changed nets at the end
+set base_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_pins [$net getName] [net_pins $net]
+  }
+}
+# Cells that the base holds, such as spares, are held again after each
+# repair below, which frees every cell when it ends.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells [$inst getName]
+  }
+}
+proc hold_again {names} {
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 proc eco_net {name} {
   set block [ord::get_db_block]
@@ -45,61 +81,6 @@ proc eco_inst {name} {
   return $inst
 }
 
-# Base cells on paths under the margin take the SLVT twin of their master:
-# the logic between the launching register or macro and the endpoint, and
-# with registers set, the endpoint register itself, whose setup time falls. Clock tree cells,
-# macros and new cells are left alone. Returns the cells swapped, by name,
-# with their old masters.
-proc vt_swap_paths {margin_ps keep registers} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set swapped [dict create]
-  for {set round 0} {$round < 8} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max $margin_ps]
-    set count 0
-    foreach path $paths {
-      set pins [[$path path] pins]
-      set index 0
-      foreach pin $pins {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        if {$inst eq "NULL"} {
-          break
-        }
-        set master [$inst getMaster]
-        set name [$master getName]
-        set register [string match SDF* $name]
-        # the path's cells end at its launching register or macro
-        if {[$master getType] ne "CORE" || ($index > 0 && ($register || [string match ICG* $name]))} {
-          break
-        }
-        incr index
-        if {$register && !$registers} {
-          continue
-        }
-        if {[lsearch -exact $keep [$inst getName]] >= 0 || [dict exists $swapped [$inst getName]]} {
-          continue
-        }
-        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base_name]} {
-          continue
-        }
-        set twin [$db findMaster ${base_name}_ASAP7_75t_SL]
-        if {$twin eq "NULL"} {
-          continue
-        }
-        $inst swapMaster $twin
-        dict set swapped [$inst getName] $name
-        incr count
-      }
-    }
-    puts "eco: SLVT round $round, [llength $paths] endpoints under $margin_ps ps, $count cells swapped, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
-    if {$count == 0} {
-      break
-    }
-  }
-  return $swapped
-}
-
 # Fill goes first, so that repair and legalization see the free sites, and
 # the final stage fills again.
 set fill_removed 0
@@ -109,9 +90,6 @@ foreach inst [$block getInsts] {
     incr fill_removed
   }
 }
-
-# the base's routing guides stay, and only the nets below are routed again
-global_route -start_incremental
 
 # new cells
 set added {}
@@ -358,6 +336,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+hold_again $held_cells
 # Repair may shift a base cell by a site to make room, and each goes back.
 set restored 0
 foreach inst [$block getInsts] {
@@ -402,6 +381,7 @@ foreach inst [$block getInsts] {
     lappend added_names $name
   }
 }
+hold_again $held_cells
 puts "eco after SLVT twins: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 set added {}
 foreach name $added_names {
@@ -434,50 +414,51 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires of every net whose pins changed are routed again.
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+# Nets whose pins differ from the base's. A net that only gained pins keeps
+# its wires and takes a new branch, and a net that lost a pin, like a new
+# net, is routed whole.
+set listed [dict create]
+set net_list [open $eco_dir/route/eco_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {![dict exists $base_pins $name]} {
+    set kind new
+  } elseif {$pins eq [dict get $base_pins $name]} {
+    continue
+  } else {
+    set kind gained
+    set now [dict create]
+    foreach pin $pins {
+      dict set now $pin 1
+    }
+    foreach pin [dict get $base_pins $name] {
+      if {![dict exists $now $pin]} {
+        set kind lost
+        break
+      }
+    }
+  }
+  if {$kind ne "gained" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-}
-global_route -end_incremental -congestion_report_file $eco_dir/route/congestion.rpt
-detailed_route -output_drc $eco_dir/route/drc.rpt -top_routing_layer $route_top_layer {*}$route_options
-
-# On the routed and extracted wires, base cells of paths still under the
-# margin take their SLVT twins too. Outline and pins stay, so no wire changes.
-extract_for_timing $platform_dir/rcx_patterns.rules $eco_dir/route/obe_slice.spef
-set vt_swapped [dict merge $vt_swapped [vt_swap_paths $eco_vt_margin_routed $added_names 1]]
-set vt_report [open $eco_dir/route/slvt_twins.txt w]
-dict for {name master} $vt_swapped {
-  puts $vt_report "$name $master"
-}
-close $vt_report
-puts "eco: [dict size $vt_swapped] base cells took their SLVT twins, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
-
-set report [open $eco_dir/route/drc.rpt]
-set markers [llength [lsearch -all [split [read $report] \n] "violation type*"]]
-close $report
-set summary [open $eco_dir/route/summary.txt w]
-puts $summary "cells_added [llength $added]"
-puts $summary "cells_removed $removed"
-puts $summary "fill_removed $fill_removed"
-puts $summary "nets_rerouted [dict size $touched]"
-puts $summary "router_violations $markers"
-puts $summary "cells_slvt_twins [dict size $vt_swapped]"
-close $summary
-puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells taken out, [dict size $touched] nets routed again, $markers router violations"
-
-# the chains as they now stand, for the scan shift check
-foreach {clock chains} $scan_chain_clocks {
-  set flop_set [dict create]
-  foreach inst [scan_flops $clock] {
-    dict set flop_set [$inst getName] 1
+  if {$kind eq "gained" && [$net getWire] eq "NULL"} {
+    puts "eco: $name gained pins but has no wires, so it is routed whole"
   }
-  foreach chain $chains {
-    set flops [lindex [scan_chain_trace $chain $flop_set] 0]
-    puts "scan: chain $chain on $clock, [llength $flops] flops, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
-  }
+  puts $net_list "$name $kind"
+  dict incr listed $kind
 }
+close $net_list
+puts "eco: [tcl::mathop::+ {*}[dict values $listed]] nets to route, by kind: $listed"
 
-write_db $eco_dir/route/obe_slice.odb
+write_def $eco_dir/route/patched.def
+set state [open $eco_dir/route/eco_state.tcl w]
+puts $state [list set eco_added [lmap inst $added {$inst getName}]]
+puts $state [list set eco_removed $removed]
+puts $state [list set eco_fill_removed $fill_removed]
+puts $state [list set eco_vt_swapped $vt_swapped]
+close $state
+puts "eco: [llength $added] cells added, $removed removed, $fill_removed fill cells taken out, [dict size $vt_swapped] base cells on SLVT twins"

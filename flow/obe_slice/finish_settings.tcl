@@ -47,6 +47,19 @@ set eco_setup_margin 0
 # sign-off did.
 set eco_vt_margin_placed 15
 set eco_vt_margin_routed 8
+# The changed nets are routed beside the held wires of all others on the
+# layers of the base route.
+set held_route_layers $signal_layers
+set held_clock_layers $clock_layers
+# Where held wires shut in a pin, the nearest held net on the lower layers
+# is released and routed whole. So is a held net that a violation left by
+# the route names, or else the one nearest to it within the margin (um),
+# for a few rounds and up to the limit in nets.
+set release_layers {M1 M2 M3}
+set release_bin 1.0
+set release_margin 0.5
+set release_rounds 8
+set release_limit 120
 
 # finish
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
