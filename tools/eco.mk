@@ -96,6 +96,24 @@ check-eco-patch-bad:
 	  if [ $$status -ne 3 ] || ! grep -q '^self-check: FAIL' build/eco_patch/small/corrupt.log; then \
 	    echo "check-eco-patch-bad: the corrupted patch was not caught by the self-check (exit $$status)"; exit 1; fi
 
+# The splice on a pair of small DEFs, then on a routed DEF with a line that
+# it cannot parse and on a list that names a net the DEFs lack: both must fail.
+DEF_SPLICE_CASE = tests/cases/def_splice
+DEF_SPLICE_OUT = build/def_splice
+
+.PHONY: check-def-splice-bad
+check-def-splice-bad:
+	@mkdir -p $(DEF_SPLICE_OUT)
+	python3 flow/common/def_splice.py $(DEF_SPLICE_CASE)_patched.def $(DEF_SPLICE_CASE)_routed.def \
+		$(DEF_SPLICE_CASE)_nets.txt $(DEF_SPLICE_OUT)/small.def
+	! python3 flow/common/def_splice.py $(DEF_SPLICE_CASE)_patched.def $(DEF_SPLICE_CASE)_unparsed.def \
+		$(DEF_SPLICE_CASE)_nets.txt $(DEF_SPLICE_OUT)/unparsed.def 2> $(DEF_SPLICE_OUT)/unparsed.log
+	grep -q "unparsed line: NEW M2" $(DEF_SPLICE_OUT)/unparsed.log
+	! python3 flow/common/def_splice.py $(DEF_SPLICE_CASE)_patched.def $(DEF_SPLICE_CASE)_routed.def \
+		$(DEF_SPLICE_CASE)_missing.txt $(DEF_SPLICE_OUT)/missing.def 2> $(DEF_SPLICE_OUT)/missing.log
+	grep -q "no net eco_net_2" $(DEF_SPLICE_OUT)/missing.log
+	@echo "check-def-splice-bad: the unparsed line and the missing net are refused"
+
 # ECO layout: the netlist patch, the database stage on the routed base slice,
 # then the base's own final, GDS and view steps on the result. The top's own
 # layout is the base's, with the ECO slice's GDS and views.
@@ -120,12 +138,30 @@ $(ECO_SLICE_LAYOUT)/eco/patch.tcl: $(ECO_SLICE_LAYOUT)/eco/inputs.sum
 	tail -n 12 $(@D)/patch.log
 	python3 flow/obe_slice/eco_patch_tcl.py $(@D)/patch.json $@
 
-$(ECO_SLICE_LAYOUT)/route/inputs.sum: $(ECO_SLICE_LAYOUT)/eco/patch.tcl $(SLICE_LAYOUT)/final/obe_slice.odb flow/obe_slice/eco.tcl \
+# The route step runs in three sessions and a splice. The database stage
+# writes the patched, placed DEF and the nets whose pins changed, those nets
+# are routed in a scratch session from that DEF beside the held wires of all
+# others, their wires are spliced into the DEF, and a fresh database read
+# from the spliced DEF is checked, timed and saved.
+ECO_ROUTE = $(ECO_SLICE_LAYOUT)/route
+
+$(ECO_ROUTE)/inputs.sum: $(ECO_SLICE_LAYOUT)/eco/patch.tcl $(SLICE_LAYOUT)/final/obe_slice.odb flow/obe_slice/eco.tcl \
+		flow/obe_slice/eco_swap.tcl flow/common/held_route.tcl flow/common/def_splice.py flow/obe_slice/eco_spliced.tcl \
 		$(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) FORCE
 	$(STAMP)
-$(ECO_SLICE_LAYOUT)/route/obe_slice.odb: $(ECO_SLICE_LAYOUT)/route/inputs.sum
+$(ECO_ROUTE)/patched.def: $(ECO_ROUTE)/inputs.sum
 	ECO_DIR=$(ECO_SLICE_LAYOUT) ECO_BASE_DB=$(SLICE_LAYOUT)/final/obe_slice.odb ECO_PATCH_TCL=$(ECO_SLICE_LAYOUT)/eco/patch.tcl \
-		$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/obe_slice/eco.tcl
+		$(PNR_RUN) -log $(@D)/eco.log flow/obe_slice/eco.tcl
+$(ECO_ROUTE)/held/routed.def: $(ECO_ROUTE)/patched.def
+	mkdir -p $(@D)
+	HELD_SETTINGS="$(SLICE_FINISH_SETTINGS)" HELD_DEF=$< HELD_NETS=$(<D)/eco_nets.txt HELD_DIR=$(@D) \
+		$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/common/held_route.tcl
+$(ECO_ROUTE)/spliced.def: $(ECO_ROUTE)/held/routed.def
+	python3 flow/common/def_splice.py $(@D)/patched.def $< $(<D)/nets.txt $@ > $(@D)/splice.log \
+		|| { cat $(@D)/splice.log; exit 1; }
+	head -n 2 $(@D)/splice.log
+$(ECO_ROUTE)/obe_slice.odb: $(ECO_ROUTE)/spliced.def
+	ECO_DIR=$(ECO_SLICE_LAYOUT) $(PNR_RUN) -log $(@D)/run.log flow/obe_slice/eco_spliced.tcl
 
 $(ECO_SLICE_LAYOUT)/final/inputs.sum: $(ECO_SLICE_LAYOUT)/route/obe_slice.odb flow/obe_slice/final.tcl $(SLICE_FINISH_SETTINGS) \
 		$(REPAIR_TCL) $(HOOKS_TCL) FORCE
