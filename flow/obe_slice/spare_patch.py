@@ -283,7 +283,22 @@ def support(value, tables):
                & tables.mask != value & ~tables.variable[leaf] & tables.mask)
 
 
-def choose_inputs(target, candidates, tables, nearness):
+def read_arrivals(path):
+    """Latest arrival of each net and required time at each register's D pin, in ps."""
+    arrivals = {}
+    required = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 3 or fields[0] not in ("net", "required"):
+                raise InputError("%s:%d: unparsed line" % (path, number))
+            (arrivals if fields[0] == "net" else required)[fields[1]] = float(fields[2])
+    if not arrivals or not required:
+        raise InputError("%s holds no arrivals or no required times" % path)
+    return arrivals, required
+
+
+def choose_inputs(target, candidates, tables, nearness, lateness=None):
     """An irredundant set of base nets that decides the target.
 
     All candidates start in the set, and each is dropped in turn if the rest
@@ -305,7 +320,11 @@ def choose_inputs(target, candidates, tables, nearness):
 
     if not decided(total):
         raise InputError("the base nets on the leaves do not decide the new next state")
-    order = sorted(candidates, key=lambda item: (support(item[1], tables), -nearness(item[0]), item[0]))
+    # Nets that arrive too late for another gate are dropped first, the
+    # latest before the others.
+    lateness = lateness or {}
+    order = sorted(candidates, key=lambda item: (-lateness.get(item[0], 0), support(item[1], tables),
+                                                 -nearness(item[0]), item[0]))
     chosen = [net for net, _ in order]
     for net, _ in order:
         trial = total - columns[net]
@@ -548,14 +567,25 @@ def command_cone(options):
     candidates = sorted(((net, value) for value, net in best.items()), key=lambda item: item[0])
     print("base nets on the leaves: %d, %d distinct tables" % (len(known), len(candidates)))
 
+    arrivals, required = read_arrivals(options.arrivals) if options.arrivals else ({}, {})
     outputs = []
     inputs = []
     for name, _, old in targets:
+        lateness = {}
+        if name in required:
+            for net, _ in candidates:
+                if net not in arrivals:
+                    raise InputError("%s gives no arrival for base net %s" % (options.arrivals, net))
+                room = required[name] - arrivals[net]
+                if room < options.late_room:
+                    lateness[net] = arrivals[net]
+        elif arrivals:
+            raise InputError("%s gives no required time for %s" % (options.arrivals, name))
         direct = best.get(wanted[name])
-        if direct:
+        if direct and direct not in lateness:
             chosen = [direct]
         else:
-            chosen = choose_inputs(wanted[name], candidates, tables, nearness)
+            chosen = choose_inputs(wanted[name], candidates, tables, nearness, lateness)
         print("%s: next state from %d base nets: %s" % (name, len(chosen), " ".join(chosen)))
         for net in chosen:
             if net not in inputs:
@@ -587,6 +617,12 @@ def command_cone(options):
                     stream.write("      %d'b%s: out_%d = 1'b%s;\n" % (len(inputs), code, index, value))
             stream.write("      default: out_%d = 1'bx;\n    endcase\n  end\n" % index)
         stream.write("\nendmodule\n")
+    if arrivals:
+        with open(os.path.join(options.out, "delays.txt"), "w") as stream:
+            for index, net in enumerate(inputs):
+                stream.write("in_%d %.1f\n" % (index, arrivals[net]))
+            for index, output in enumerate(outputs):
+                stream.write("out_%d %.1f\n" % (index, required[output["register"]]))
     with open(os.path.join(options.out, "masters.txt"), "w") as stream:
         stream.write("".join(master + "\n" for master in logic_kinds(kinds).values()))
     cone = {"format": "spare_cone 1", "base": options.base, "eco": options.eco, "leaves": tables.leaves,
@@ -1018,6 +1054,9 @@ def main():
     cone.add_argument("--min-weight", type=int, default=8,
                       help="a signature with fewer ones or zeros than this never serves as a cut point")
     cone.add_argument("--scan-enable", default="scan_en")
+    cone.add_argument("--arrivals", help="latest arrival of each base net and required time of each register, in ps")
+    cone.add_argument("--late-room", type=float, default=60.0,
+                      help="a net with less room than this before the register's required time is avoided")
     cone.add_argument("--cut-width", type=int, default=12,
                       help="a net whose cone reads this many leaves or fewer is never a cut point")
 
