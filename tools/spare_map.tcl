@@ -20,6 +20,27 @@ set_dont_use *
 unset_dont_use $masters
 
 read_rtl -top spare_cone $cone
+
+# With the base's arrivals, the cone is mapped for the latest input: each
+# input's delay is its arrival and each output's room ends at the register's
+# required time.
+set delays_file [file join [file dirname $cone] delays.txt]
+if {[file exists $delays_file]} {
+  set channel [open $delays_file]
+  set delays [split [string trim [read $channel]] "\n"]
+  close $channel
+  set start [tcl::mathfunc::min {*}[lmap line $delays {lindex $line 1}]]
+  set end [tcl::mathfunc::max {*}[lmap line $delays {lindex $line 1}]]
+  create_clock -name cone_clock -period [expr {$end - $start}]
+  foreach line $delays {
+    lassign $line port time
+    if {[string match in_* $port]} {
+      set_input_delay -clock cone_clock [expr {$time - $start}] [get_ports $port]
+    } else {
+      set_output_delay -clock cone_clock [expr {$end - $time}] [get_ports $port]
+    }
+  }
+}
 synthesize
 
 write_netlist $out_dir/mapped.v
