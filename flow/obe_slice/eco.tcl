@@ -268,8 +268,10 @@ foreach pair $registers {
   if {$pin_register} {
     $inst setLocation {*}$centre
   } else {
+    # Beside the peer, not on it: the legalizer moved a locked peer that a
+    # new flop covered.
     lassign [$peer getLocation] x y
-    $inst setLocation $x $y
+    $inst setLocation [expr {$x + [[$peer getMaster] getWidth]}] $y
   }
   $inst setPlacementStatus PLACED
   puts "eco: [$inst getName] on leaf [$clock_net getName], in the chain ahead of [$peer getName]"
@@ -413,6 +415,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict exists $places_before $name]
+      && [list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places_before $name]} {
+    error "eco: base cell $name moved in legalization"
+  }
+}
 
 # Nets whose pins differ from the base's. A net that only gained pins keeps
 # its wires and takes a new branch, and a net that lost a pin, like a new
