@@ -51,9 +51,9 @@ check: equiv-slice equiv-top
 
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function-top ci-function-slice ci-flow ci-sims synth-top early
+CI_STEPS = ci-function-top ci-function-slice ci-function-eco2 ci-flow ci-sims synth-top early
 
-.PHONY: ci ci-function-top ci-function-slice ci-sims
+.PHONY: ci ci-function-top ci-function-slice ci-function-eco2 ci-sims
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -68,6 +68,11 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/obe_slice.toml --only lock,design,bench --out build/ci/obe_slice
+
+# the second ECO revision's bench, through the top and at the slice
+ci-function-eco2: eco2-tree
+	signoff run signoff/aboyne_obe_eco2.toml --only lock,design,bench --out build/ci/aboyne_obe_eco2
+	signoff run signoff/obe_slice_eco2.toml --only lock,design,bench --out build/ci/obe_slice_eco2
 
 # scan shift through the placed slice's chains and the four-state reset run
 # on the RTL, each with its bad case, and the bad cases of the flow-control
@@ -120,13 +125,15 @@ for log in $(SIGNOFF_LOGS)/*.log; do echo "== signoff $$(basename $$log .log)"; 
 endef
 
 .PHONY: signoff-base
-signoff: gds-slice views-slice gds-top views-top eco-slice eco-top
+signoff: gds-slice views-slice gds-top views-top eco-slice eco-top eco2-slice eco2-top
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@{ $(call signoff_lane,obe_slice aboyne_obe,base); } & \
 	{ $(call signoff_lane,obe_slice_eco aboyne_obe_eco,eco); } & \
+	{ $(call signoff_lane,obe_slice_eco2 aboyne_obe_eco2,eco2); } & \
 	wait
 	@$(call signoff_steps,$(SIGNOFF_CHECKS),,$(SIGNOFF_LOGS)/checks_base.tally)
 	@$(call signoff_steps,$(ECO_CHECKS),$(ECO_CHECK_VARS),$(SIGNOFF_LOGS)/checks_eco.tally)
+	@$(call signoff_steps,$(ECO2_CHECKS),$(ECO2_CHECK_VARS),$(SIGNOFF_LOGS)/checks_eco2.tally)
 	@$(call signoff_count,signoff)
 
 # the base revision alone
@@ -237,14 +244,29 @@ ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_ob
 	SLICE_STITCH_LOG=build/obe_slice_eco/route/run.log TOP_STITCH_LOG=build/aboyne_obe/cts/run.log SIMS_DIR=build/sims_eco \
 	SLICE_ECO_EQ_NETLIST=build/obe_slice_eco/final/obe_slice.v
 
+# Second ECO revision: both levels' whole runs, then the own checks on its
+# layouts. Its chains are the first ECO's, and its spare patch is proved
+# before routing, with the finder's and the proof's bad cases.
+ECO2_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist equiv-slice-eco2 \
+	check-top-frozen-eco2 find-slice-eco2-bad equiv-spare-eco2 equiv-spare-eco2-bad check-def-splice-bad
+ECO2_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco2/final CHECK_TOP=build/aboyne_obe_eco2/final \
+	CHECKS_OUT=build/checks_eco2 FLAT_OUT=build/checks_eco2/flat CHECK_SLICE_LEF=build/obe_slice_eco2/views/obe_slice.lef \
+	CHECK_TOP_REPORT=build/signoff_full/aboyne_obe_eco2/report.json CHECK_SLICE_REPORT=build/signoff_full/obe_slice_eco2/report.json \
+	SCAN_SLICE_NETLIST=build/obe_slice_eco2/final/obe_slice.v SCAN_TOP_NETLIST=build/aboyne_obe_eco2/final/aboyne_obe.v \
+	SLICE_STITCH_LOG=build/obe_slice_eco/route/run.log TOP_STITCH_LOG=build/aboyne_obe/cts/run.log SIMS_DIR=build/sims_eco2
+
 # The ECO top's own layout is the base top's, file for file. Sign-off's
 # frozen check refuses a start that equals the final layout, so this stands in.
 ECO_TOP_FROZEN = aboyne_obe.def aboyne_obe.v
-.PHONY: check-top-frozen check-top-frozen-bad
+.PHONY: check-top-frozen check-top-frozen-eco2 check-top-frozen-bad
 check-top-frozen:
 	@for file in $(ECO_TOP_FROZEN); do \
 	  cmp build/aboyne_obe/final/$$file build/aboyne_obe_eco/final/$$file || { echo "check-top-frozen: FAIL, $$file differs"; exit 1; }; \
 	done; echo "check-top-frozen: PASS, $(ECO_TOP_FROZEN) equal to the base top's"
+check-top-frozen-eco2:
+	@for file in $(ECO_TOP_FROZEN); do \
+	  cmp build/aboyne_obe_eco/final/$$file build/aboyne_obe_eco2/final/$$file || { echo "check-top-frozen-eco2: FAIL, $$file differs"; exit 1; }; \
+	done; echo "check-top-frozen-eco2: PASS, $(ECO_TOP_FROZEN) equal to the first ECO top's"
 check-top-frozen-bad:
 	@! cmp -s build/aboyne_obe/final/aboyne_obe.def build/obe_slice_eco/final/obe_slice.def
 	@echo "check-top-frozen-bad: a different DEF is told apart, as it must be"

@@ -98,3 +98,11 @@ max = 200
 figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 200
+
+# The stage routes the 234 nets whose pins it changes beside the held wires
+# of every other net, and releases a held neighbour where those wires shut a
+# new pin in or the router's markers name it (69 in the recorded run, no
+# clock net). The bound covers both with some room for a new base.
+[[goal]]
+figure = "nets_rerouted"
+max = 320
