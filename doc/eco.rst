@@ -216,3 +216,62 @@ copied in. The layout's goals measure it there: ``cells_added`` and
 ``cells_moved`` at most 200 each, and their sum at most 200, as the
 specification bounds the two together. ``cells_resized`` and
 ``cells_removed`` are recorded but not bounded.
+
+Second ECO revision
+-------------------
+
+In the second ECO revision ``CLAMPED`` is write-one-to-clear, as the
+interface specification gives it. ``eco/clear_rtl.patch`` adds the clear to
+``obe_slice_cfg`` on top of the clamp patches: a write to ``SLICE_STATUS``
+with data bit 0 set clears the flag unless a clamp sets it in the same
+cycle. ``eco/clear_bench.patch`` changes the reference model the same way
+and adds the clear cases to the bench. ``make eco2-tree`` applies all four
+patches to a copy in ``build/eco2/tree``, and the configurations
+``signoff/obe_slice_eco2.toml`` and ``signoff/aboyne_obe_eco2.toml`` judge
+the levels ``obe_slice_eco2`` and ``aboyne_obe_eco2``.
+
+The change is made in metal only on the routed first ECO slice. No cell is
+added, removed, moved or resized. The logic comes from the spare cells that
+the base layout already holds (floorplan document, "Spare cells"), and only
+their nets are routed.
+
+1. ``make synth-slice-eco2`` synthesizes the patched slice with the base's
+   script.
+2. The change finder pairs the registers of the routed first ECO with those
+   of the new netlist by name and proves every next state equal or not. A
+   random-pattern comparison would miss this change, because it shows only
+   with eleven input bits fixed (valid, write, the eight address bits and
+   data bit 0) and the flag set. The run must decide every point and end in
+   a difference. A run that finds none fails, which
+   ``make find-slice-eco2-bad`` shows on the first revision's own two
+   netlists. The only register that differs is ``u_cfg.clamped``.
+3. ``flow/obe_slice/spare_patch.py`` writes the register's new next state
+   as a table over base nets. It prefers wide nets near the register, such
+   as the existing decode of valid, write and two address bits, and it
+   avoids nets that arrive too late for another gate. The arrivals come from
+   the routed first ECO at SS (``flow/obe_slice/eco2_arrivals.tcl``): the
+   old ``D`` net arrives 20 ps before the flag's required time, so the clamp
+   term one gate earlier is taken instead. Synthesis maps the table onto the
+   spare kinds alone, timed from each input's arrival, and each gate goes to
+   the nearest free spare of its kind. The patched netlist text is proved
+   equal to the second revision's RTL before any routing
+   (``make equiv-spare-eco2``), and a patch with one input on the wrong net
+   must fail that proof (``make equiv-spare-eco2-bad``).
+4. ``flow/obe_slice/eco2.tcl`` unties the chosen spares and wires them into
+   the database of the routed first ECO. A net left with its driver alone
+   (the old ``D`` net) is removed, so its driver's output stays open like a
+   spare's. The changed nets are routed on M2 to M4 beside the held wires of
+   every other net, spliced into the DEF, and read into a fresh database by
+   ``flow/obe_slice/eco2_final.tcl``. Fill stays where it was.
+5. The top's layout is the first ECO top's, merged with the second ECO
+   slice's GDS and views. ``make check-top-frozen-eco2`` requires its DEF
+   and netlist to equal the first ECO top's byte for byte, and sign-off's
+   ``[frozen]`` table starts from the first ECO top's routed netlist.
+
+The patch uses 9 spares (2 AO22, 3 inverters, 1 NAND2, 2 NOR2, 1 OAI21) in
+three clusters beside the accumulate loop, with 4 levels of new logic before
+the flag's ``D`` pin and one of them on the clamp term. It routes 22 nets: 9
+new, 3 that lost a pin (the tie nets of the three clusters) and 10 that
+gained one. M5 and V4 keep every shape, and sign-off's ``[frozen]`` table
+holds them with ``layers``. Figures of the recorded run are in the run
+record "Second ECO in metal only".

@@ -18,6 +18,13 @@ if {[info exists ::env(HELD_LAYERS)]} {
   set route_layers $::env(HELD_LAYERS)
   set route_clock_layers $::env(HELD_LAYERS)
 }
+# A metal-only change keeps to its own layers and release settings.
+if {[info exists ::env(HELD_METAL)]} {
+  set route_layers $metal_route_layers
+  set route_clock_layers $metal_route_layers
+  set release_rounds $metal_release_rounds
+  set release_margin $metal_release_margin
+}
 set_thread_count $thread_count
 file mkdir $out_dir
 
@@ -56,6 +63,39 @@ close $stream
 # the new branch, though it may move some of the old wires too.
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
+# Nets with a shape on a layer that the route may not use stay held, so
+# that a metal-only change leaves those layers as they are.
+set route_layer_names {}
+set inside 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] eq [lindex [split $route_layers -] 0]} {
+    set inside 1
+  }
+  if {$inside} {
+    lappend route_layer_names [$layer getName]
+  }
+  if {[$layer getName] eq [lindex [split $route_layers -] 1]} {
+    break
+  }
+}
+set fixed_nets [dict create]
+
+proc shape_outside {shape} {
+  global route_layer_names
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    set layers [expr {$via eq "NULL" ? {} : [lmap box [$via getBoxes] {[$box getTechLayer] getName}]}]
+  } else {
+    set layers [list [[$shape getTechLayer] getName]]
+  }
+  foreach layer $layers {
+    if {$layer ni $route_layer_names && $layer ne "M1" && $layer ne "V1"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set held 0
 set held_shapes 0
 set dbu [$block getDbUnitsPerMicron]
@@ -85,6 +125,9 @@ foreach net [$block getNets] {
           [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
       incr held_shapes
+      if {[shape_outside $shape]} {
+        dict set fixed_nets [$net getName] 1
+      }
       if {[$shape isVia] || [lsearch -exact $release_layers [[$shape getTechLayer] getName]] >= 0} {
         for {set column [expr {[$shape xMin] / $bin_size}]} {$column <= [$shape xMax] / $bin_size} {incr column} {
           for {set row [expr {[$shape yMin] / $bin_size}]} {$row <= [$shape yMax] / $bin_size} {incr row} {
@@ -214,10 +257,38 @@ proc held_in_markers {report_file margin} {
   return [dict keys $names]
 }
 
-proc releasable {name types} {
+# Nets that kept their old wires, where a marker names routed nets alone
+proc kept_in_markers {report_file} {
   global listed
+  set names [dict create]
+  set stream [open $report_file]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set routed {}
+    foreach source $sources {
+      if {![regexp {^net:(.*)$} $source -> name] || ![dict exists $listed $name]} {
+        set routed {}
+        break
+      }
+      lappend routed $name
+    }
+    foreach name $routed {
+      if {[dict get $listed $name] eq "gained"} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $stream
+  return [dict keys $names]
+}
+
+proc releasable {name types} {
+  global listed fixed_nets
   set net [[ord::get_db_block] findNet $name]
-  return [expr {![dict exists $listed $name] && $net ne "NULL" && [$net isSpecial] && [$net getSigType] in $types}]
+  return [expr {![dict exists $listed $name] && ![dict exists $fixed_nets $name] && $net ne "NULL"
+                && [$net isSpecial] && [$net getSigType] in $types}]
 }
 
 set_routing_layers -signal $route_layers -clock $route_clock_layers
@@ -233,6 +304,20 @@ while 1 {
     -top_routing_layer $top_layer -verbose 1 {*}$route_options} message]
   set router_output [utl::teeStringEnd]
   if {!$failed} {
+    # Where the markers name only routed nets, the nets among them that kept
+    # their old wires give those up and are routed whole.
+    set kept [kept_in_markers $out_dir/drc.rpt]
+    if {$kept ne "" && [incr rounds] <= $release_rounds} {
+      foreach name $kept {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set listed $name lost
+        puts "held route: $name gives up its old wires for a marker of the route"
+      }
+      continue
+    }
     set crowded [held_in_markers $out_dir/drc.rpt $release_margin]
     if {$crowded eq "" || [incr rounds] > $release_rounds || $released + [llength $crowded] > $release_limit} {
       break

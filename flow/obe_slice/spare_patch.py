@@ -298,7 +298,7 @@ def read_arrivals(path):
     return arrivals, required
 
 
-def choose_inputs(target, candidates, tables, nearness, lateness=None):
+def choose_inputs(target, candidates, tables, nearness, lateness=None, far=float("inf")):
     """An irredundant set of base nets that decides the target.
 
     All candidates start in the set, and each is dropped in turn if the rest
@@ -321,10 +321,11 @@ def choose_inputs(target, candidates, tables, nearness, lateness=None):
     if not decided(total):
         raise InputError("the base nets on the leaves do not decide the new next state")
     # Nets that arrive too late for another gate are dropped first, the
-    # latest before the others.
+    # latest before the others, then nets whose every pin lies far from the
+    # register, whose new branch would cross the crowded band.
     lateness = lateness or {}
-    order = sorted(candidates, key=lambda item: (-lateness.get(item[0], 0), support(item[1], tables),
-                                                 -nearness(item[0]), item[0]))
+    order = sorted(candidates, key=lambda item: (-lateness.get(item[0], 0), -(nearness(item[0]) > far),
+                                                 support(item[1], tables), -nearness(item[0]), item[0]))
     chosen = [net for net, _ in order]
     for net, _ in order:
         trial = total - columns[net]
@@ -585,7 +586,7 @@ def command_cone(options):
         if direct and direct not in lateness:
             chosen = [direct]
         else:
-            chosen = choose_inputs(wanted[name], candidates, tables, nearness, lateness)
+            chosen = choose_inputs(wanted[name], candidates, tables, nearness, lateness, options.far_um)
         print("%s: next state from %d base nets: %s" % (name, len(chosen), " ".join(chosen)))
         for net in chosen:
             if net not in inputs:
@@ -1057,6 +1058,8 @@ def main():
     cone.add_argument("--arrivals", help="latest arrival of each base net and required time of each register, in ps")
     cone.add_argument("--late-room", type=float, default=60.0,
                       help="a net with less room than this before the register's required time is avoided")
+    cone.add_argument("--far-um", type=float, default=25.0,
+                      help="a net with no pin this close to the register is avoided where others serve")
     cone.add_argument("--cut-width", type=int, default=12,
                       help="a net whose cone reads this many leaves or fewer is never a cut point")
 
