@@ -114,13 +114,13 @@ equiv-spare-eco2-bad: $(ECO2_DESIGNS) $(ECO2_SPARE)/patch.tcl
 	@echo "equiv-spare-eco2-bad: the wrong patch differs from the second revision's RTL, as it must"
 
 # Metal-only layout: the spare patch wired into the routed first ECO, the
-# changed nets routed on M2 to M4 beside the held wires of every other net,
+# changed nets routed beside the held wires of every other net on the layers
+# of the metal-only settings,
 # their wires spliced into the DEF, and the result read into a fresh
 # database. No cell is added, moved, resized or removed, and fill stays.
 ECO2_SLICE_LAYOUT := build/obe_slice_eco2
 ECO2_TOP_LAYOUT := build/aboyne_obe_eco2
 ECO2_METAL = $(ECO2_SLICE_LAYOUT)/metal
-ECO2_LAYERS = M2-M4
 ECO2_SLICE_VIEWS = $(ECO2_SLICE_LAYOUT)/views/obe_slice.lef $(foreach corner,SS TT FF,$(ECO2_SLICE_LAYOUT)/views/obe_slice_$(corner).lib)
 ECO2_TOP_VIEWS = $(ECO2_TOP_LAYOUT)/views/aboyne_obe.lef $(foreach corner,SS TT FF,$(ECO2_TOP_LAYOUT)/views/aboyne_obe_$(corner).lib)
 
@@ -128,6 +128,7 @@ ECO2_TOP_VIEWS = $(ECO2_TOP_LAYOUT)/views/aboyne_obe.lef $(foreach corner,SS TT 
 
 $(ECO2_METAL)/inputs.sum: $(ECO2_SPARE)/patch.tcl $(ECO_SLICE_LAYOUT)/final/obe_slice.odb flow/obe_slice/eco2.tcl \
 		flow/common/held_route.tcl flow/common/def_splice.py flow/obe_slice/eco2_final.tcl $(SLICE_FINISH_SETTINGS) \
+		flow/obe_slice/metal_settings.tcl \
 		$(REPAIR_TCL) $(HOOKS_TCL) $(SCAN_TCL) tools/eco2.mk FORCE
 	$(STAMP)
 $(ECO2_METAL)/patched.def: $(ECO2_METAL)/inputs.sum
@@ -136,7 +137,7 @@ $(ECO2_METAL)/patched.def: $(ECO2_METAL)/inputs.sum
 		$(PNR_RUN) -log $(@D)/eco2.log flow/obe_slice/eco2.tcl
 $(ECO2_METAL)/held/routed.def: $(ECO2_METAL)/patched.def
 	mkdir -p $(@D)
-	HELD_SETTINGS="$(SLICE_FINISH_SETTINGS)" HELD_DEF=$< HELD_NETS=$(<D)/eco2_nets.txt HELD_DIR=$(@D) HELD_LAYERS=$(ECO2_LAYERS) \
+	HELD_SETTINGS="$(SLICE_FINISH_SETTINGS) flow/obe_slice/metal_settings.tcl" HELD_DEF=$< HELD_NETS=$(<D)/eco2_nets.txt HELD_DIR=$(@D) HELD_METAL=1 \
 		$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/common/held_route.tcl
 $(ECO2_METAL)/spliced.def: $(ECO2_METAL)/held/routed.def
 	python3 flow/common/def_splice.py $(@D)/patched.def $< $(<D)/nets.txt $@ > $(@D)/splice.log \
