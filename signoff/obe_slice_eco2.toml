@@ -81,8 +81,8 @@ reason = "A metal-only change: every cell, fill cell and clock tree sink of the 
 # size of the change: no cell added, removed, moved or resized. The stage
 # routes the 21 nets whose pins it changes, and on M2 to M4 it releases a
 # held neighbour without shapes on M5 or V4 where a marker of the route names
-# one (8 in the trial
-# run), so the rerouted nets are bounded by that whole list.
+# one (8 in the trial run), so the rerouted nets are bounded by that whole
+# list with some room.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -101,4 +101,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 40
