@@ -530,3 +530,54 @@ unchanged in release 1.1.
      - Not changed. The cell origin check's block table adds the slice's own
        leakage four times.
      - ``make check-cell-origin``
+   * - S1
+     - The first ECO's patch found its changed registers by random patterns.
+       The second revision's change shows only with eleven input bits fixed
+       (valid, write, eight address bits, data bit 0) and the flag set, so a
+       random search would most likely report no change.
+     - major
+     - The second ECO's change finder pairs the registers by name and
+       proves each next state equal or not. Every point must be decided, and
+       a run that finds no difference fails.
+     - ``make find-slice-eco2``, ``make find-slice-eco2-bad``
+   * - S2
+     - The first ECO's router ripped up and rerouted base nets beyond the
+       change, clock nets among them (696 nets at release 1.1 for about 230
+       of its own).
+     - major
+     - Both ECO stages route their changed nets beside the held wires of
+       every other net. A held neighbour is released only where its wires
+       shut in a new pin or a marker of the route names it, and a metal-only
+       route releases none with shapes on M5 or V4. A net that gains a pin
+       keeps its wires unless the router moved them, in which case it is
+       taken whole.
+     - sign-off's ``frozen`` check and ``nets_rerouted`` goal, run record
+       "Rerouted nets of the ECO slice"
+   * - S3
+     - The ECO tops' own layouts equal their start, which sign-off's
+       ``frozen`` check refuses as a DEF start.
+     - minor
+     - The frozen check starts from the previous revision's routed netlist,
+       and the project's byte comparison holds the DEF and netlist equal.
+     - ``make check-top-frozen``, ``make check-top-frozen-eco2``,
+       ``make check-top-frozen-bad``
+   * - S4
+     - The kit has no multiplexer cell, so a spare set without one can't
+       build a select.
+     - minor
+     - Each spare cluster holds an AO22 and an AOI22 with two inverters, and
+       the mapping may use them as a multiplexer.
+     - floorplan document, "Spare cells"; the spare patch's synthesis
+   * - S5
+     - The clear rule needed one exact statement: the cycle in which a clear
+       takes effect, a set in the same cycle, a read, each reset, and a clear
+       against a clamp in flight, whose order the asynchronous register port
+       leaves free.
+     - major
+     - The interface specification gives the rule once, in the register
+       table and under the accesses that meet. The model holds the exact
+       rule, and the bench accepts either value only inside the window where
+       the port order is free.
+     - bench tests ``registers``, ``workload``, ``reset_core``,
+       ``reset_reg``, ``reset_both`` of the second revision; mutants and
+       coverage on its copy
