@@ -194,3 +194,16 @@ equiv-slice-eco2: $(ECO2_DESIGNS) $(ECO2_SLICE_LAYOUT)/final/obe_slice.v
 	rm -rf $(ECO2_EQ_DIR)
 	cd $(ECO2_TREE) && tclsh $(CURDIR)/tools/eqcheck.tcl slice $(abspath $(ECO2_SLICE_LAYOUT))/final/obe_slice.v \
 	  $(abspath $(ECO2_EQ_DIR)) $(abspath $(ECO2_SLICE_SYNTH)/hints)
+
+# Hand-off of the second ECO revision, beside the others in build/handoff
+HANDOFF_ECO2_FILES = $(addprefix aboyne_obe:,$(ECO2_TOP_LAYOUT)/final/aboyne_obe.gds $(ECO2_TOP_LAYOUT)/final/aboyne_obe.def \
+	$(ECO2_TOP_LAYOUT)/final/aboyne_obe.v $(ECO2_TOP_LAYOUT)/final/aboyne_obe.odb $(ECO2_TOP_VIEWS) \
+	$(foreach corner,SS TT FF,$(ECO2_TOP_LAYOUT)/views/aboyne_obe_$(corner).spef) constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc) \
+	$(addprefix obe_slice:,$(ECO2_SLICE_LAYOUT)/final/obe_slice.gds $(ECO2_SLICE_LAYOUT)/final/obe_slice.def \
+	$(ECO2_SLICE_LAYOUT)/final/obe_slice.v $(ECO2_SLICE_LAYOUT)/final/obe_slice.odb $(ECO2_SLICE_VIEWS) \
+	$(foreach corner,SS TT FF,$(ECO2_SLICE_LAYOUT)/views/obe_slice_$(corner).spef) constraints/obe_slice_func.sdc constraints/obe_slice_shift.sdc)
+
+.PHONY: handoff-eco2
+handoff-eco2: eco2-slice eco2-top
+	python3 tools/handoff.py --out $(HANDOFF)/eco2 $(addprefix --file ,$(HANDOFF_ECO2_FILES)) \
+		--report obe_slice:build/signoff_full/obe_slice_eco2 --report aboyne_obe:build/signoff_full/aboyne_obe_eco2
