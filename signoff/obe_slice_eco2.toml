@@ -71,18 +71,16 @@ reason = "the slice takes its reset already synchronized, so it has no synchroni
 
 # The change is wired in metal only into the routed first ECO slice: spare
 # cells that the base already holds are untied and joined to the logic, and
-# only their nets are routed, on M2 to M4. M5 and its vias keep every shape.
+# only their nets and the neighbours that the router releases are routed.
 [frozen]
 start = "build/obe_slice_eco/final/obe_slice.def"
 keep = ["base_layers", "clock_tree", "placement", "ports", "pins", "outline"]
-layers = ["M5", "V4"]
-reason = "A metal-only change: every cell, fill cell and clock tree sink of the first ECO stays where and what it is, and the spare cells that the change uses were placed in the base. Only the changed nets are routed, on M2 to M4, so M5 and V4 keep every shape."
+reason = "A metal-only change: every cell, fill cell and clock tree sink of the first ECO stays where and what it is, and the spare cells that the change uses were placed in the base. The changed nets are routed on M2 to M5, so no routing layer of the slice is kept whole; the base layers are."
 
 # size of the change: no cell added, removed, moved or resized. The stage
-# routes the 21 nets whose pins it changes, and on M2 to M4 it releases a
-# held neighbour without shapes on M5 or V4 where a marker of the route names
-# one (8 in the trial run), so the rerouted nets are bounded by that whole
-# list with some room.
+# routes the 21 nets whose pins it changes, and it releases a held
+# neighbour where a marker of the route names one, so the rerouted nets are
+# bounded by that whole list with some room.
 [[goal]]
 figure = "cells_added"
 max = 0
