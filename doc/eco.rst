@@ -260,18 +260,24 @@ their nets are routed.
 4. ``flow/obe_slice/eco2.tcl`` unties the chosen spares and wires them into
    the database of the routed first ECO. A net left with its driver alone
    (the old ``D`` net) is removed, so its driver's output stays open like a
-   spare's. The changed nets are routed on M2 to M4 beside the held wires of
-   every other net, spliced into the DEF, and read into a fresh database by
-   ``flow/obe_slice/eco2_final.tcl``. Fill stays where it was.
+   spare's. The changed nets are routed beside the held wires of every other
+   net, spliced into the DEF, and read into a fresh database by
+   ``flow/obe_slice/eco2_final.tcl``. Fill stays where it was. The route
+   keeps to the settings in ``flow/obe_slice/metal_settings.tcl``.
 5. The top's layout is the first ECO top's, merged with the second ECO
    slice's GDS and views. ``make check-top-frozen-eco2`` requires its DEF
    and netlist to equal the first ECO top's byte for byte, and sign-off's
    ``[frozen]`` table starts from the first ECO top's routed netlist.
 
-The patch uses 9 spares (2 AO22, 3 inverters, 1 NAND2, 2 NOR2, 1 OAI21) in
-three clusters beside the accumulate loop, with 4 levels of new logic before
-the flag's ``D`` pin and one of them on the clamp term. It routes 22 nets: 9
-new, 3 that lost a pin (the tie nets of the three clusters) and 10 that
-gained one. M5 and V4 keep every shape, and sign-off's ``[frozen]`` table
-holds them with ``layers``. Figures of the recorded run are in the run
-record "Second ECO in metal only".
+The patch uses 9 spares in two clusters beside the accumulate loop, with 6
+levels of new logic before the flag's ``D`` pin and one of them on the clamp
+term. The decode of the clear comes from the pin registers on the west edge,
+so two of its nets cross the band in front of macro columns 0 and 1, where
+global routing already overflows. We first kept the route to M2 to M4, so
+that M5 and V4 would keep their masks. The band then had no free track, and
+releasing neighbours in a wider margin closed the route, but the router
+moved the old M5 vias of three nets that gained a pin, so sign-off's
+``[frozen]`` check found V4 and M5 changed all the same. The route now uses
+M2 to M5. Every base layer, cell and fill cell stays, and the masks that
+change are M1 (via landings only) to M5 and V1 to V4. Figures of the
+recorded run are in the run record "Second ECO in metal only".
