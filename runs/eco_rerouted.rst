@@ -1,50 +1,62 @@
-Rerouted nets of the ECO slice
-==============================
+Rerouted nets of the ECO slices
+===============================
 
-Sign-off's frozen check of the ECO slice counts 902 rerouted nets, where the
-ECO stage reports that it routed 230 nets again::
+Release 1.1 counted 696 rerouted nets in the ECO slice, where its stage
+changed the pins of about 230. The detailed router had ripped up and
+rerouted base nets, clock leaves among them, wherever its first pass over the
+new nets left violations. Both ECO stages now route beside held wires: in a
+scratch session read from the patched DEF, every net that the stage does not
+change is made special with its wires copied as special wires, the changed
+nets are routed, and their wires are spliced back into the DEF
+(``flow/common/held_route.tcl``, ``flow/common/def_splice.py``).
 
-  eco: 129 cells added, 1 removed, 41045 fill cells taken out, 230 nets routed again, 0 router violations
-  figures: cells_added=129 cells_removed=1 cells_resized=30 cells_moved=0 nets_rerouted=902
+Where held wires shut in a pin of the new logic, or a marker of the route
+names a held net or lies next to one, that neighbour is released and routed
+whole, and the route starts again. The released nets are counted with the
+stage's own. ``make eco-rerouted`` and ``make eco2-rerouted`` compare the
+routed DEFs net by net. The figures below come from the layouts of
+``beda644`` (the release's recorded run rebuilt them from a clean clone).
 
-We compared the two routed DEFs net by net (``make eco-rerouted``, which runs
-``flow/obe_slice/eco_rerouted.py`` on the base and ECO final DEFs). The layouts
-were rebuilt from a clean clone of ``b79f460``, and the ECO stage gave the
-same counts as in the sixth runs::
+First ECO, base slice against the first ECO slice::
 
-  cells added: 129
+  cells added: 126
   nets with new or changed pins: 234
-  nets with the same pins and other wiring: 668 (23 clock nets)
-  sum: 902
-    changed wiring within 2 um of a new cell: 265
-    changed wiring within 5 um of a new cell: 506
-    changed wiring within 10 um of a new cell: 652
-    changed wiring within 20 um of a new cell: 667
-    distance to the nearest new cell: median 2.9 um, largest 32.3 um
-    share of a net's segments changed: median 0.25, 90th percentile 0.68
+  nets with the same pins and other wiring: 65 (0 clock nets)
+  sum: 299
+    changed wiring within 2 um of a new cell: 65
+    distance to the nearest new cell: median 0.2 um, largest 1.5 um
 
-So sign-off's figure is the 234 nets of the change plus 668 base nets whose
-pins are the same but whose wires moved. Of the 234, 231 reach an added cell
-and three lost a pin of the removed gate ``_27569_``. Four of the 231 are the
-clock leaves that the new flops joined (``clknet_leaf_53_clk``, ``_88_``,
-``_90_`` and ``_91_``). The stage counts signal nets only, and 227 + 3 = 230
-is its figure. The clock leaves are rewired by the router because their pins
-changed (``GRT-1278`` names one of them).
+Second ECO, first ECO slice against the second::
 
-The 668 base nets are the detailed router's doing. The stage leaves every
-other wire in place, but the new cells sit in a routed slice with little
-free track, so the first pass over the new nets ends with 301 violations
-(``DRT-0199`` in ``build/obe_slice_eco/route/run.log``). The search and repair
-passes that clear them rip up and reroute every net in a violating region,
-base nets included, and that took 11 passes to reach zero. That is why every
-changed base wire lies near a new cell (all but one within 20 um, half within
-3 um) and why a typical net keeps three quarters of its segments. The 23
-clock nets are leaves whose wires pass through those regions, and their
-sinks are unchanged, which the frozen check's clock tree item confirms.
+  cells rewired, no cell added: 10
+  nets with new or changed pins: 21
+  nets with the same pins and other wiring: 15 (0 clock nets)
+  sum: 36
+    changed wiring within 20 um of a new cell: 6
+    distance to the nearest new cell: median 26.8 um, largest 31.1 um
 
-Nothing of this changes timing beyond what sign-off measures, since the ECO
-slice is extracted and timed from its own routed layout. Holding the base
-wires fixed would need the method in the sign-off guide (the held nets made
-special in a scratch session and the new wiring spliced back), which we have
-not tried. The requirement freezes macros, clock tree and placement, and
-sets no bound on rerouted nets, so no row is open for this.
+================================== ============ ========== ==========
+Stage                              own nets     released   rerouted
+================================== ============ ========== ==========
+first ECO, release 1.1             230          (router)   696
+first ECO, old method, new base    234          (router)   891
+first ECO, held wires              234          65         299
+second ECO, held wires, M2 to M5   21           15         36
+================================== ============ ========== ==========
+
+No clock net is rerouted beyond the four clock leaves that the first ECO's
+new flops join, which are among its own nets. The first ECO's released nets
+all lie within 1.5 um of a new cell. The second ECO's lie in the band in
+front of macro columns 0 and 1, 20 to 31 um from the spares, where the
+clear's decode crosses on its way from the pin registers on the west edge.
+
+What is still open: a net that gains a pin is meant to keep its old wires
+and take a new branch. Where the router moved some of its old wires, the
+splice takes the net's routed wiring whole, because another routed net can
+now lie where the old wires were. In the first ECO 23 of the 72 nets that
+gained a pin kept their wires (12 gave them up where a marker named only
+routed nets, and 37 were taken whole), and in the second ECO 3 of 8. Holding the old wires as the net's own
+special wiring shut 78 pins off from the router, and dont_touch on those
+nets changed nothing. The goals bound the rerouted nets (320 in the first
+ECO, 40 in the second) with the released neighbours included. The stricter
+bound of the stage's own list (234 and 21) is not met.

@@ -57,6 +57,16 @@ changed_pins = {name for name, (pins, _) in eco_nets.items()
 rewired = [name for name in eco_nets
            if name in base_nets and name not in changed_pins and eco_nets[name][1] != base_nets[name][1]]
 
+# A metal-only change adds no cell, so its rewired cells stand in for them.
+if not added_places:
+    rewired_cells = set()
+    for name in changed_pins:
+        before = base_nets[name][0] if name in base_nets else set()
+        for pin in set(eco_nets[name][0]) ^ set(before):
+            rewired_cells.add(pin[0] if isinstance(pin, tuple) else str(pin).split()[0])
+    added_places = [eco_components[name][1:] for name in rewired_cells if name in eco_components]
+    print(f"cells rewired, no cell added: {len(added_places)}")
+
 distances = []
 shares = []
 for name in rewired:
