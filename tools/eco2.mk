@@ -207,3 +207,8 @@ HANDOFF_ECO2_FILES = $(addprefix aboyne_obe:,$(ECO2_TOP_LAYOUT)/final/aboyne_obe
 handoff-eco2: eco2-slice eco2-top
 	python3 tools/handoff.py --out $(HANDOFF)/eco2 $(addprefix --file ,$(HANDOFF_ECO2_FILES)) \
 		--report obe_slice:build/signoff_full/obe_slice_eco2 --report aboyne_obe:build/signoff_full/aboyne_obe_eco2
+
+# Nets whose wiring the metal-only stage changed, against the first ECO slice
+.PHONY: eco2-rerouted
+eco2-rerouted: $(ECO_SLICE_LAYOUT)/final/obe_slice.def $(ECO2_SLICE_LAYOUT)/final/obe_slice.def
+	python3 flow/obe_slice/eco_rerouted.py $^
