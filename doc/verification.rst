@@ -386,6 +386,68 @@ What is not checked
 * Order counts above 2 on the levels of the tick sweep, so the upper bits of
   the count field reach a macro only in the limits run, on one instrument.
 
+Second ECO revision
+-------------------
+
+``eco/clear_bench.patch`` changes the reference model and the bench in the
+second revision's copy, on top of the clamp patch. The model keeps, for each
+slice, the core-clock cycle of the last clamping execute, and a write of bit
+0 to ``SLICE_STATUS`` clears the flag unless a clamp took effect in that
+cycle or later. The register port is asynchronous to the feed, so each read
+of ``SLICE_STATUS`` is judged against a window, not one value:
+
+=============== ===========================================================
+Read must give  When
+=============== ===========================================================
+0               every clamp since the last clear was accepted more than 48
+                cycles (the counters' lag) before that clear's request
+1               a clamp was accepted after the last clear's ``reg_ack`` rose
+                and at least 48 cycles before the read's request
+either          in between, and for a read that meets a core reset
+=============== ===========================================================
+
+The sign-off bench takes at most twelve runs, so the clear cases go into
+existing tests.
+
+=============== ===========================================================
+Test            Clear cases
+=============== ===========================================================
+``registers``   bit 0 set, bit 0 clear, other bits, all ones; reads that
+                don't clear; writes to 13 other addresses; each slice alone;
+                a flag already clear; an execute at the rise of ``reg_ack``;
+                a sweep of a clamping execute from 0 to 110 cycles against
+                the clear on slices 0 and 3, in which the flag must change
+                exactly once from 0 to 1; 16 rounds of clears in traffic
+``workload``    a clear and a read in each register pause of the full-rate
+                run
+``reset_core``  a clear in cycles 0, 3 and 6 of ``rst_n``, raised during
+                it, in the first ``reg_clk`` cycle after it and during
+                initialization, each followed by a clamp that must set the
+                flag
+``reset_reg``   a clear cut by ``reg_rst_n`` in each of its cycles 0 to 11,
+                read back and repeated, with a clamp between on odd steps;
+                a clear in the first cycle after ``reg_rst_n``
+``reset_both``  a clear with both resets, and one in the first cycle after
+                ``reg_rst_n``
+=============== ===========================================================
+
+With ``eco/clear_rtl.patch`` reverse-applied in a copy, ``registers``,
+``reset_reg`` and ``workload`` fail (a read of 1 where 0 is due), and every
+new case of the first two fails on its own. The top's mutants on the second
+revision caught 29 of 30 (20 of 20 control), the slice's 30 of 30, and
+coverage was 100% of lines and branches at both levels.
+
+What the bench can't see: a design in which the clear wins over a set in the
+same cycle would only move the sweep's change point by one offset, so the
+set-wins rule rests on the model and the proofs, not on the ports. Clears
+around ``rst_n`` are invisible at the ports, because the reset clears the
+flag anyway. The window between a must-0 and a must-1 read is about 90
+cycles wide, and the clear cases avoid back-pressure that could hold a clamp
+beyond the 48-cycle lag. Few random mutants land in the clear logic, so the
+mutant score says little about it, and the reverse-applied copy is the
+stronger evidence. The surviving top mutant is the ladder initialization
+order, as in the other revisions.
+
 Scan shift and four-state simulations
 -------------------------------------
 
