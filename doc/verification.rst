@@ -696,23 +696,23 @@ check. The layout's hold margins at the top's ports are taken from it.
 Running
 ~~~~~~~
 
-======================== ==================================================== ========
-Target                   Inputs                                               Time
-======================== ==================================================== ========
-``check-flat-timing``    both levels' ``final/`` databases and netlists       2 min
-``check-clock-flat``     the ``func`` sessions of ``check-flat-timing``
-``check-slvt``           both levels' routed netlists                         1 s
-``check-utilization``    the slice's floorplan, the top's routed DEF, the     2 s
-                         slice's routed LEF
-``check-ir-split``       ``build/signoff_full/<level>/report.json``           1 s
-``check-wires-over-slices`` the top's routed DEF and the slice's routed LEF   2 s
-``check-model-exceptions`` the top's routed database and the slice's views    20 s
-``checks-layout``        all of the above
-``checks-layout-bad``    every check on its bad case                          30 s
-``check-cell-origin``    every stage database of both levels, both levels'    10 s
-                         sign-off reports
-``check-port-hold``      both levels' ``final/`` databases, the slice's views 25 s
-======================== ==================================================== ========
+=========================== ==================================================== ========
+Target                      Inputs                                               Time
+=========================== ==================================================== ========
+``check-flat-timing``       both levels' ``final/`` databases and netlists       2 min
+``check-clock-flat``        the ``func`` sessions of ``check-flat-timing``
+``check-slvt``              both levels' routed netlists                         1 s
+``check-utilization``       the slice's floorplan, the top's routed DEF, the     2 s
+                            slice's routed LEF
+``check-ir-split``          ``build/signoff_full/<level>/report.json``           1 s
+``check-wires-over-slices`` the top's routed DEF and the slice's routed LEF      2 s
+``check-model-exceptions``  the top's routed database and the slice's views      20 s
+``checks-layout``           all of the above
+``checks-layout-bad``       every check on its bad case                          30 s
+``check-cell-origin``       every stage database of both levels, both levels'    10 s
+                            sign-off reports
+``check-port-hold``         both levels' ``final/`` databases, the slice's views 25 s
+=========================== ==================================================== ========
 
 Other inputs can be named on the command line (``CHECK_TOP``, ``CHECK_SLICE``,
 ``CHECK_FLOORPLAN_DB``, ``CHECK_TOP_DEF``, ``CHECK_SLICE_LEF``,
