@@ -176,7 +176,7 @@ picture-slice: $(SLICE_LAYOUT)/stitch/obe_slice.odb
 	PICTURE_DEF=$(SLICE_LAYOUT)/stitch/obe_slice.def PICTURE_PNG=runs/img/obe_slice_placed.png \
 		$(PICTURE_RUN) flow/common/picture.tcl
 	python3 flow/common/module_map.py $(SLICE_LAYOUT)/stitch/obe_slice.def runs/img/obe_slice_modules.png \
-		'accumulate=u_level_pipe\.(acc_|written|prefetched)' 'lists=u_level_pipe\.(u_best_levels|u_held_ticks)' \
+		'spares=^spare_' 'accumulate=u_level_pipe\.(acc_|written|prefetched)' 'lists=u_level_pipe\.(u_best_levels|u_held_ticks)' \
 		$(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 # top stages
@@ -316,4 +316,4 @@ picture-top: $(TOP_LAYOUT)/stitch/aboyne_obe.odb
 	PICTURE_DEF=$(TOP_LAYOUT)/stitch/aboyne_obe.def PICTURE_PNG=runs/img/aboyne_obe_placed.png \
 		PICTURE_LEFS=$(SLICE_LAYOUT)/abstract/obe_slice.lef $(PICTURE_RUN) flow/common/picture.tcl
 	python3 flow/common/module_map.py $(TOP_LAYOUT)/stitch/aboyne_obe.def runs/img/aboyne_obe_modules.png \
-		$(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(SLICE_LAYOUT)/abstract/obe_slice.lef
+		'spares=^spare_' $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(SLICE_LAYOUT)/abstract/obe_slice.lef
