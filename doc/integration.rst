@@ -6,7 +6,7 @@ order-table macros and four placed copies of the hardened slice
 ``obe_slice``, which the chip never sees on its own. It runs on ``clk`` at
 0.943 ns and ``reg_clk`` at 4.0 ns from one 0.63 V supply (VDD and VSS).
 ``make handoff`` collects what the chip needs in ``build/handoff``, one
-folder for each revision (``base`` and ``eco``) and in it one for each level:
+folder for each revision (``base``, ``eco`` and ``eco2``) and in it one for each level:
 the GDS, DEF, routed database and netlist, the abstract LEF, Liberty and SPEF
 at SS, TT and FF, the constraints of both modes, and the whole sign-off
 run's report with its setup, hold, slew, capacitance and period reports for
@@ -16,8 +16,8 @@ and the commit.
 
 The ports are defined in the interface specification, and the budgets behind
 the figures here are derived in the specification. Sign-off figures come from
-the sixth whole sign-off runs (run record "Sixth whole sign-off runs")
-unless another run is named.
+the release 1.2 runs (run record "Release 1.2 sign-off") unless another run
+is named.
 
 Outline and layers
 ------------------
@@ -25,7 +25,7 @@ Outline and layers
 The table macros stand in the west part of the block, the slices form a two
 by two array in the middle, and the trigger merge sits on the east edge. The
 core is 1.08 um inside the die at both levels. The slice's outline is frozen
-with the RTL and is the same in both revisions.
+with the RTL and is the same in all three revisions.
 
 ================ ==================== ==================== ============= ===================
 Level            Die                  Core                 Signals       Supply
@@ -286,8 +286,12 @@ Address    Register                  Access Base revision                     EC
 0xS12+4i   ``IMBALANCE_THRESHOLD``   RW     [25:0] quantity                   as base
 ========== ========================= ====== ================================= ===================
 
-``CLAMPED`` is set by an execute whose quantity sum would fall below zero. It
-stays set until the core reset, and reading it does not clear it.
+``CLAMPED`` is set by an execute whose quantity sum would fall below zero.
+In the ECO revision it stays set until the core reset, and reading it does
+not clear it. In the second ECO revision it is write-one-to-clear: a write
+of bit 0 to ``0xS00`` clears it, a clamp in the same core-clock cycle wins,
+and software reads the register before it repeats a clear that the register
+reset cut short. The interface specification gives the whole rule.
 
 Macro views
 -----------
@@ -303,35 +307,41 @@ block's own SS, TT and FF Liberty views, which inherit them.
 Revisions
 ---------
 
-The ECO revision changes the slice's RTL only. The top's RTL, the ports and
-the outlines are the same in both revisions.
+The ECO revisions change the slice's RTL only. The top's RTL, the ports and
+the outlines are the same in all three revisions. Each revision is laid out
+from the one before: the first ECO as a placed and routed change of the base
+slice, the second in metal only on the first ECO slice.
 
-======================================== ============================ ==============================
-Item                                     Base revision                ECO revision
-======================================== ============================ ==============================
-level quantity sum below zero            wraps, counted in            written as zero, counted in
-                                         ``OVERFLOW_COUNT``           ``OVERFLOW_COUNT``
-execute that would go below zero         sets no flag                 also sets ``CLAMPED``
-``SLICE_STATUS``                         reads 0                      [0] ``CLAMPED``
-slice logic                              frozen RTL                   129 cells added, none moved,
-                                                                      nine flip-flops among them;
-                                                                      30 base cells take their SLVT
-                                                                      twins in place
-scan                                     as in Test                   the new flip-flops join the
-                                                                      chains ahead of their peers
-macros, clock tree, other placement      as built                     kept from the base
-``op_data[1:0]`` at each slice           unread                       read by a register at the pin
-top layout, LEF and Liberty              as built                     layout and LEF as in the base;
-                                                                      Liberty with the ECO slice
-======================================== ============================ ==============================
+======================================== ====================== ========================== ==========================
+Item                                     Base revision          ECO revision               Second ECO revision
+======================================== ====================== ========================== ==========================
+level quantity sum below zero            wraps, counted in      written as zero, counted   as the ECO revision
+                                         ``OVERFLOW_COUNT``     in ``OVERFLOW_COUNT``
+execute that would go below zero         sets no flag           also sets ``CLAMPED``      as the ECO revision
+``SLICE_STATUS``                         reads 0                [0] ``CLAMPED``, RO        [0] ``CLAMPED``, W1C
+slice logic                              frozen RTL, 352        126 cells added, none      9 spare cells wired in,
+                                         spare cells            moved, nine flip-flops     no cell added, moved or
+                                                                among them; base cells     resized
+                                                                take SLVT twins in place
+scan                                     as in Test             the new flip-flops join    as the ECO revision
+                                                                the chains ahead of their
+                                                                peers
+``op_data[1:0]`` at each slice           unread                 read by a register at the  as the ECO revision
+                                                                pin
+top layout, LEF and Liberty              as built, 224 spare    layout and LEF as in the   layout and LEF as in the
+                                         cells                  base; Liberty with the     base; Liberty with the
+                                                                ECO slice                  second ECO slice
+======================================== ====================== ========================== ==========================
 
-The specification gives the clamp's rule and its example (ECO revision).
-The base top drives each slice's ``op_data[1:0]``, which the base slice
-leaves unread, with a minimum inverter. The ECO slice reads them through a
-register placed at the pins, so the pins load 0.89 to 0.95 fF at SS and their
-slew at the top stays within the limit (run record "ECO closure: setup at
-the accumulate and slew at op_data[1:0]"). The sign-off state of each
-revision is in the sign-off figures below.
+The specification gives the clamp's rule and its example (ECO revision) and
+the clear's rule (second ECO revision). The base top drives each slice's
+``op_data[1:0]``, which the base slice leaves unread, with a minimum
+inverter. The ECO slice reads them through a register placed at the pins, so
+the pins load under 1 fF at SS and their slew at the top stays within the
+limit (run record "ECO closure: setup at the accumulate and slew at
+op_data[1:0]"). Both levels keep spare cells for later metal-only fixes
+(floorplan document, "Spare cells"), and the second ECO revision uses nine
+of the slice's.
 
 Rebuilding
 ----------
@@ -343,20 +353,24 @@ layout steps run again only when their inputs change.
 Target                    Result
 ========================= ==========================================================
 ``make synth``            both levels synthesized
-``make signoff``          both revisions laid out to GDS with their views, the
-                          whole sign-off run of all four levels and the project's
-                          own checks of both (``SIGNOFF_FLAGS=--record`` records
+``make signoff``          all three revisions laid out to GDS with their views, the
+                          whole sign-off run of all six levels and the project's
+                          own checks of each (``SIGNOFF_FLAGS=--record`` records
                           the figures, ``--release`` applies the release bars)
-``make handoff``          the hand-off folders of both revisions, ``build/handoff/base``
-                          and ``build/handoff/eco``, each with its levels' files and
-                          the timing and IR reports of their whole sign-off runs
-``make handoff-eco``      the ECO revision's folder alone
+``make handoff``          the hand-off folders of the three revisions,
+                          ``build/handoff/base``, ``eco`` and ``eco2``, each with its
+                          levels' files and the timing and IR reports of their
+                          whole sign-off runs
+``make handoff-eco``      the ECO revision's folder alone (``handoff-eco2`` the second's)
 ``make eco-tree``         a copy of the sources with the ECO's patches applied
 ``make synth-slice-eco``  the changed slice synthesized with the base's settings
 ``make equiv-slice-eco``  the changed slice's netlist proved equal to its RTL
 ``make eco-slice``        the changed slice laid out as an ECO of the base layout
 ``make eco-top``          the top with the changed slice, its own layout unchanged
 ``make signoff-eco``      the ECO revision's part of ``make signoff`` alone
+``make eco2-tree``        a copy of the sources with the second ECO's patches too
+``make eco2-slice``       the second ECO slice, in metal only on the first ECO slice
+``make eco2-top``         the top with the second ECO slice, its own layout unchanged
 ========================= ==========================================================
 
 Sign-off figures
