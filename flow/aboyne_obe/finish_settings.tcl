@@ -18,12 +18,13 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# Hold is repaired with 5 ps to spare. Sign-off at FF read the worst hold
-# 1.1 ps below the global route step in release 1.0.1 (16.0 to 14.9 ps) and
-# 4.3 ps below it on a layout with RVT (5.3 to 1.0 ps), so 5 ps covers the
-# larger difference. Ports where flat timing reads hold worse than the top
-# alone get that difference below.
-set hold_margin 5
+# Hold is repaired with 12 ps to spare. Sign-off at FF read the worst hold
+# 1.1 ps below the global route step in release 1.0.1 (16.0 to 14.9 ps),
+# 4.3 ps below it on a layout with RVT (5.3 to 1.0 ps), and 10.8 ps below it
+# on the layout with spares, at a scan hop in the register port that the
+# detailed router lengthened (5.1 to -5.7 ps). Ports where flat timing reads
+# hold worse than the top alone get that difference below.
+set hold_margin 12
 
 # The RVT delay cells pad a short path with one cell where BUFx2 takes two or
 # three. The platform's don't-use patterns bar them (*xp*) from every other repair.

@@ -19,6 +19,12 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 read_def $eco_dir/metal/spliced.def
+
+# A DEF carries no global connection rules, and the final step's filler
+# needs them to reach the supplies.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 source $::env(ECO2_PATCH_TCL)
 set block [ord::get_db_block]
 

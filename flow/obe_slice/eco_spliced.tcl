@@ -11,6 +11,12 @@ set_thread_count $thread_count
 
 set eco_dir $::env(ECO_DIR)
 read_def $eco_dir/route/spliced.def
+
+# A DEF carries no global connection rules, and the final step's filler
+# needs them to reach the supplies.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 source $eco_dir/route/eco_state.tcl
 set block [ord::get_db_block]
 
