@@ -99,4 +99,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50

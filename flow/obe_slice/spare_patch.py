@@ -1056,7 +1056,7 @@ def main():
                       help="a signature with fewer ones or zeros than this never serves as a cut point")
     cone.add_argument("--scan-enable", default="scan_en")
     cone.add_argument("--arrivals", help="latest arrival of each base net and required time of each register, in ps")
-    cone.add_argument("--late-room", type=float, default=60.0,
+    cone.add_argument("--late-room", type=float, default=100.0,
                       help="a net with less room than this before the register's required time is avoided")
     cone.add_argument("--far-um", type=float, default=25.0,
                       help="a net with no pin this close to the register is avoided where others serve")
