@@ -249,9 +249,11 @@ their nets are routed.
    as a table over base nets. It prefers wide nets near the register, such
    as the existing decode of valid, write and two address bits, and it
    avoids nets that arrive too late for another gate. The arrivals come from
-   the routed first ECO at SS (``flow/obe_slice/eco2_arrivals.tcl``): the
-   old ``D`` net arrives 20 ps before the flag's required time, so the clamp
-   term one gate earlier is taken instead. Synthesis maps the table onto the
+   the routed first ECO at SS (``flow/obe_slice/eco2_arrivals.tcl``): a
+   net with less than 100 ps before the flag's required time is avoided
+   where others serve. The old ``D`` net arrives 20 ps before that time and
+   the clamp term one gate earlier 73 ps before it, so the table is built
+   from the terms that feed the clamp term. Synthesis maps the table onto the
    spare kinds alone, timed from each input's arrival, and each gate goes to
    the nearest free spare of its kind. The patched netlist text is proved
    equal to the second revision's RTL before any routing
@@ -269,9 +271,10 @@ their nets are routed.
    and netlist to equal the first ECO top's byte for byte, and sign-off's
    ``[frozen]`` table starts from the first ECO top's routed netlist.
 
-The patch uses 9 spares in two clusters beside the accumulate loop, with 6
-levels of new logic before the flag's ``D`` pin and one of them on the clamp
-term. The decode of the clear comes from the pin registers on the west edge,
+The patch uses 11 spares (3 inverters, 3 NAND2, 1 NOR2, 1 AOI21, 3 OAI21) in
+three clusters beside the accumulate loop, with 7 levels of new logic
+before the flag's ``D`` pin; the set terms enter at the last two levels.
+The decode of the clear comes from the pin registers on the west edge,
 so two of its nets cross the band in front of macro columns 0 and 1, where
 global routing already overflows. We first kept the route to M2 to M4, so
 that M5 and V4 would keep their masks. The band then had no free track, and

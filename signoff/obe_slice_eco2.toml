@@ -78,7 +78,7 @@ keep = ["base_layers", "clock_tree", "placement", "ports", "pins", "outline"]
 reason = "A metal-only change: every cell, fill cell and clock tree sink of the first ECO stays where and what it is, and the spare cells that the change uses were placed in the base. The changed nets are routed on M2 to M5, so no routing layer of the slice is kept whole; the base layers are."
 
 # size of the change: no cell added, removed, moved or resized. The stage
-# routes the 21 nets whose pins it changes, and it releases a held
+# routes the 26 nets whose pins it changes, and it releases a held
 # neighbour where a marker of the route names one, so the rerouted nets are
 # bounded by that whole list with some room.
 [[goal]]
