@@ -19,40 +19,40 @@ view of each level.
 
 ## Status
 
-**Release 1.1.** All four levels, `obe_slice`, `aboyne_obe`,
-`obe_slice_eco` and `aboyne_obe_eco`, give SIGNOFF PASS in one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `8432e61` (run record
-runs/recovery_1.rst, figures in runs/signoff.csv). The own checks pass but
-the listed clamp reserve miss below (`signoff: 26 passed, 1 failed`).
-`make signoff SIGNOFF_FLAGS=--release` on the same layouts, at `fb3bf24`,
-gave SIGNOFF PASS at all four levels with the release bars. Release 1.1
-changes no RTL, constraint, clock tree target or testbench file. Its layouts
-admit RVT, give spare setup slack to leakage before hold repair, and leave
-out the buffers that no limit asked for.
+**Release 1.2.** Three revisions are built and signed off: the base, the
+ECO revision with the quantity clamp, and the second ECO revision, in which
+`SLICE_STATUS.CLAMPED` is write-one-to-clear and which is made in metal only
+on the routed first ECO slice from spare cells that the base layout holds.
+One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+`7069a9f` gave SIGNOFF PASS at all six levels (`obe_slice`, `aboyne_obe`,
+`obe_slice_eco`, `aboyne_obe_eco`, `obe_slice_eco2`, `aboyne_obe_eco2`;
+figures in runs/signoff.csv, run records runs/eco2_metal.rst,
+runs/eco_rerouted.rst, runs/slice_congestion.rst). Of the own checks, the listed clamp reserve miss and the flat timing of both ECO revisions fail (see What is open); every other check, the second ECO's change finder, its proof before routing and their bad cases pass. `make handoff` built the hand-off of all three revisions from that build (`handoff: PASS`, 96 files for each).
+The record run counted `signoff: 36 passed, 3 failed`. Sign-off with `--release` on the same layouts, each level in a run of its own against that record, gave SIGNOFF PASS at all six levels with the release bars.
 
-| Target (the specification's) | Limit | Base revision | ECO revision |
-|---|---|---|---|
-| core clock, slice | setup and hold slack >= 0 | +35.8 ps setup (SS), +2.0 ps hold (FF) | +27.3 ps setup, +2.7 ps hold |
-| core clock, top | setup and hold slack >= 0 | +18.1 ps setup, +3.9 ps hold | +18.1 ps setup, +3.9 ps hold |
-| core clock, flat over both levels | slack >= 0 | +26.3 ps setup, +5.0 ps hold | +18.5 ps setup, +5.0 ps hold |
-| throughput | 1,000 messages per 1,000 cycles | 1,000 | 1,000 |
-| message-to-trigger latency | at most 18 cycles | 16 | 16 |
-| cells, slice (estimate) | about 24,000 | 27,507 placed, 24,850 synthesized | 27,630 placed, 24,700 synthesized |
-| cells, whole block (estimate) | about 112,000 | 122,725 placed, 109,210 synthesized | 123,217 placed |
-| ECO size | at most 200 cells added or moved per slice | | 124 added + 0 moved = 124; 1 removed, 23 resized in place (SLVT twins) |
-| ECO frozen objects | macros, clock tree, placement outside the change | | slice: frozen passes; top: frozen (netlist) passes, DEF equal to the base's |
-| ECO equivalence | routed netlist equal to the patched RTL | | proved (sign-off equiv and rtl, `make equiv-slice-eco`) |
-| SLVT share | at most 32% | 6.0% | 6.3% |
-| slice utilization | 54% | 53.42% at the floorplan | same floorplan |
-| channels between slices | at most 10 um | 9.996 um | same floorplan |
-| routing layers | slice M1-M5, top M1-M7 | as limited; top M6 kept off the slices | as limited |
-| clock insertion over the block | at most 595 ps | 529.9 ps at SS, flat | 529.9 ps |
-| clock skew over the block | at most 100 ps | 66.8 ps at SS, 45.9 ps at FF, register file pins included | 66.3 ps, 45.7 ps |
-| static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.80% = 2.48% (VDD) | as base |
-| mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | slice 30/30, 20/20; top 29/30, 20/20 |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
-| scan chains | every chain shifts | 4 slice and 24 top chains | the same, new flops included |
-| outputs after reset | no control output unknown | none, RTL and routed netlists | none, routed netlists |
+| Target (the specification's) | Limit | Base revision | ECO revision | Second ECO revision |
+|---|---|---|---|---|
+| core clock, slice | setup and hold slack >= 0 | +36.9 ps setup (SS), +3.3 ps hold (FF) | +18.0 ps, +2.8 ps | +18.1 ps, +2.8 ps |
+| core clock, top | setup and hold slack >= 0 | +33.1 ps setup, +9.1 ps hold | +33.1 ps, +9.1 ps | +33.1 ps, +9.1 ps |
+| core clock, flat over both levels | slack >= 0 | +8.0 ps setup, +1.9 ps hold | **-10.8 ps** setup (a `scan_out` port path), +2.5 ps hold | **-13.8 ps** setup (the same path), +5.3 ps hold |
+| throughput, latency | 1,000 per 1,000 cycles, at most 18 cycles | 1,000, 16 | 1,000, 16 | 1,000, 16 |
+| cells, slice (estimate) | about 24,000 | 27,615 placed (352 spares), 24,850 synthesized | 27,740 placed | 27,740 placed, 24,563 synthesized |
+| cells, whole block (estimate) | about 112,000 | 123,313 placed (1,632 spares), 109,210 synthesized | | |
+| ECO size | at most 200 cells added or moved per slice | | 126 added + 0 moved; 1 removed, 17 SLVT twins in place | 0 added, moved, removed or resized; 11 spares wired |
+| rerouted nets | within the stage's list | | 299 (234 own, 65 released neighbours) | 43 (26 own, 16 released, sign-off counts one more) |
+| frozen objects | macros, clock tree, placement outside the change | | slice and top pass | slice: base layers, clock tree, placement pass; top: DEF and netlist equal to the first ECO top's |
+| equivalence | routed netlist equal to the RTL | | proved | proved, and the patched netlist before routing |
+| SLVT share | at most 32% | 8.8% (slice 9.8%, top 1.0%) | | |
+| slice utilization | 54% | 53.42% planned at the floorplan, without spares; the spares add 40.4 um2, 0.31% of the core, so 53.73% with them | same floorplan | same floorplan |
+| channels between slices | at most 10 um | 9.996 um | same floorplan | same floorplan |
+| clock insertion and skew over the block | at most 595 ps, 100 ps | flat check passes; top's own registers 579.5 ps, skew 49.1 ps at SS | | |
+| static IR drop | 1% slice, 2% top, 3% in all | 0.68% + 1.80% = 2.48% (VDD) | as base | as base |
+| mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | as base | slice 30/30, 20/20; top 29/30, 20/20 |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
+
+Spare cells: 22 clusters of 16 in the slice (352 cells, 1.3% of its placed
+cells) and 14 in the top (224, 1.8%), placed after global placement, inputs
+tied low, held against every repair (doc/floorplan.rst, "Spare cells").
 
 ### Release 1.0.1 against 1.1
 
@@ -88,56 +88,50 @@ layouts, which `make signoff` runs after the sign-off runs.
 
 - The base's clamp reserve taken from a trial netlist (`make
   check-clamp-reserve`) still fails: synthesis maps the trial afresh and
-  reads it 34.2 ps faster than the base. It stays as a listed miss in
-  `signoff/pending`, and `make signoff` counts it as its one failed step.
-  `make check-clamp-eco` measures the clamp on the routed ECO instead and
-  passes (26.7 ps against 45.6 ps of routed base slack).
-- The flow-control checkers (`tb/obe_flow_check.sv`) are bound into each
-  slice's ingress queue and trigger FIFO, but sign-off's design check counts
-  a bind in the bench as a reach inside the design. They therefore run in
-  the project's own build of the bench over every bench run of both
-  revisions (`make check-flow-asserts`, `-eco`, with planted faults in
-  `check-flow-asserts-bad`), and sign-off's own bench, coverage and mutant
-  runs go without them.
-- Sign-off judges the ECO top's ports, netlist, clock tree and logic from
-  the base top's netlist. Placement, wires, pins and outline are held by
-  `make check-top-frozen`, which compares the DEF byte for byte, because
-  sign-off refuses a DEF start equal to the layout.
-- Flat timing reads each level's own extraction. The top keeps its signals
-  off M6 over the slices; its M7 over the slices is not counted against the
-  slices' M5 (runs/coupling.rst).
-- Placed cells over the block are 122,725, above the aim of 120,000 and
-  the specification's estimate of about 112,000. Synthesis maps 109,210
-  cells, scan swaps and the clock trees add about 3,500, the port buffers
-  1,100, and the repairs after stitching about 7,900 (setup, slew and load
-  buffers, most of them in the slices, whose wide selects and enables need
-  buffer trees for slew and load).
-- The slice's logic leakage fell by 48% at SS and 27% at FF, short of the
-  aim of half at both corners. Its 1,791 SLVT cells (6.5%) give 57% of its
-  logic leakage at SS: setup repair on global routes moved cells on the
-  paths that recovery had left near the margin to SLVT rather than back to
-  LVT. A recovery from SLVT to LVT on the routed, extracted layout, between
-  masters of the same outline, was not tried. The top's leakage fell by 79%.
-- The hand-off folders (`make handoff`) were not rebuilt from the release
-  1.1 layouts.
-- The top's inputs on the core clock take 19 ps more hold in the layout
-  steps, because flat timing counts their budgets from the mean arrival over
-  the slices' registers as well and read them 15.7 to 16.9 ps worse than the
-  top alone (runs/port_hold_1.1.txt).
-- A random mutant draw with seed 2 is known to leave operations in flight
-  two ticks beyond the looked-up level untested. The testbench is locked for
-  this release, so no bench run was added, and that draw was not rerun.
-- One mutant survives at the top in both revisions (the initialization
-  sweep's order, which the interface leaves free).
-- Sign-off counts 696 rerouted nets in the ECO slice of release 1.1. The
-  902 of release 1.0.1 were 234 nets of the change and 668 base nets that
-  the router's search and repair rewired near the new cells
-  (runs/eco_rerouted.rst); that count was not redone for 1.1. No limit
-  bounds them.
-- Sign-off puts 78.7 mW on the slice's register files: 5.8 mW each from
-  their Liberty's clock energy plus the specification's assumed 4 mW each.
-- The slice's global route reports 864 overflowed edges, and detailed
-  routing ends with no violation.
+  reads it faster than the base. It stays as a listed miss in
+  `signoff/pending`. `make check-clamp-eco` measures the clamp on the routed
+  ECO instead and passes.
+- Flat timing of the two ECO revisions misses setup on one path, from the last flop of a slice chain (`u_slice2/u_trigger_eval.compare_best_ask[5]`) to the top port `scan_out[10]`, in the functional mode: -10.8 ps (ECO) and -13.8 ps (second ECO), where the base passes at +8.0 ps on the same path. The arrival is the same in all three; the required time differs, because flat timing takes the port budget from the mean clock arrival over the slices' registers, which the ECO slices move. It appeared when the top's hold margin went from 5 to 12 ps, and was found after the layouts were frozen for the release. Not fixed.
+- The second ECO's route uses M2 to M5. On M2 to M4 alone, which would have
+  kept M5 and V4, the band in front of macro columns 0 and 1 had no free
+  track for the clear's decode, and where neighbours were released the
+  router moved old M5 vias (runs/eco2_metal.rst, four routes tried). Every
+  base layer, cell and fill cell is kept; the masks that change are M1 (via
+  landings) to M5 and V1 to V4.
+- Rerouted nets exceed the stages' own lists: the held-wire route releases
+  a held neighbour where its wires shut in a new pin or a marker of the
+  route names it (65 in the first ECO, 16 in the second, no clock net). A
+  net that gains a pin keeps its old wires only where the router left them
+  in place (23 of 72 and 6 of 10); otherwise it is taken whole. The goals
+  bound the whole (320 and 50), not the own lists (234 and 26)
+  (runs/eco_rerouted.rst).
+- The slice's global route still overflows in the band in front of macro
+  columns 0 and 1, on M2 and M4. Detailed routing ends with no violation.
+  No fix at the cause was found: padding moved the overflow east
+  (runs/slice_congestion.rst). Spares keep out of that band.
+- The top's hold margin is 12 ps, up from 5, after the router lengthened a
+  register-port scan hop by 10.8 ps on the layout with spares.
+- The flow-control checkers run in the project's own build of the bench
+  (`make check-flow-asserts`, `-eco`), because sign-off counts a bind in the
+  bench as a reach inside the design.
+- Sign-off judges the ECO tops' ports, netlist, clock tree and logic from
+  the previous revision's top netlist; placement, wires, pins and outline
+  are held by `make check-top-frozen` and `check-top-frozen-eco2`, which
+  compare the DEF byte for byte.
+- Placed cells over the block are above the aim of 120,000 and the
+  specification's estimate of about 112,000 (synthesis maps 109,210 cells).
+- The slice's logic leakage was not halved in release 1.1, and no recovery
+  from SLVT to LVT on the routed layout was tried.
+- In the second revision's bench, a clear that loses to a set in the same
+  cycle can't be told from the ports from one that wins by a cycle, and
+  clears around `rst_n` are invisible there; the rule rests on the model
+  and the proofs (doc/verification.rst).
+- One mutant survives at the top in every revision (the initialization
+  sweep's order, which the interface leaves free). A mutant draw with seed 2
+  is known to leave a case untested; the base bench is locked, and that
+  draw was not rerun.
+- Figures that rest on the macros' typical-only Liberty views (timing and
+  power through the register files and the table macros) are estimates.
 
 ## Documents
 
@@ -148,7 +142,7 @@ layouts, which `make signoff` runs after the sign-off runs.
 - `doc/models.rst`: the Murphi models of the order table and the slice pipeline
 - `doc/verification.rst`: the testbench and what each run checks
 - `doc/design_review.rst`: the review findings, their fixes and covering runs
-- `doc/eco.rst`: the ECO revision, its netlist patch and its equivalence proof
+- `doc/eco.rst`: both ECO revisions, their patches, layout stages and proofs
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and a record of each run that decided something
 
@@ -157,18 +151,19 @@ layouts, which `make signoff` runs after the sign-off runs.
 Everything is rebuilt from the repository; `build/` starts empty.
 
 - `make signoff SIGNOFF_FLAGS=--record` lays out both levels of the base
-  revision, builds the patched tree, the ECO stage on the routed base slice
-  and the top with the ECO slice, then runs the whole sign-off of all four
-  levels in two lanes side by side (each slice before its top), writes the
-  figures to runs/signoff.csv and runs the own checks of both revisions
-  with their bad cases. It ends with one count of passed and failed steps,
-  in which `check-clamp-reserve` fails (the listed miss above). It took about
-  45 minutes on 15 cores with `SIGNOFF_JOBS=7`.
+  revision, builds the patched trees, the first ECO stage on the routed base
+  slice, the metal-only second ECO on the first ECO slice, and the tops with
+  their slices, then runs the whole sign-off of all six levels in three
+  lanes side by side (each slice before its top), writes the figures to
+  runs/signoff.csv and runs the own checks of every revision with their bad
+  cases. It ends with one count of passed and failed steps. It took about
+  80 minutes on 15 cores with `SIGNOFF_JOBS=4`.
 - `make signoff SIGNOFF_FLAGS=--release` repeats the runs with the release
   bars, which compare the figures with that record, and then `make handoff`
   collects the hand-off of both revisions.
 - `make signoff-base` and `make signoff-eco` run one revision's part alone.
-- The top's LEF and Liberty of both revisions are committed in `views/` and
+- `make eco2-tree`, `make synth-slice-eco2`, `make eco2-slice` and `make eco2-top` build the second ECO revision; `make handoff-eco2` collects its hand-off.
+- The top's LEF and Liberty of all three revisions are committed in `views/` and
   sign-off's `rebuilt` check compares them with the views just built.
 
 ## Tools and commands
@@ -179,11 +174,11 @@ for pictures, Verilator, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): bench and mutants, the slice's flow through global placement with its checks and equivalence, the scan, four-state and flow-control simulations, early constraint checks of both levels |
+| `make ci` | the landing checks (the test command): bench and mutants, the second ECO revision's bench, the slice's flow through global placement with its checks and equivalence, the scan, four-state and flow-control simulations, early constraint checks of both levels |
 | `make synth` | synthesis of the slice and the top |
 | `make place-slice`, `make place-top` | layout through global placement with scan |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | both revisions to GDS, the whole sign-off run of all four levels, and the own checks of both with their bad cases |
+| `make signoff` | all three revisions to GDS, the whole sign-off run of all six levels, and the own checks of each with their bad cases |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with sign-off's release bars (after a `--record` run) |
 | `make handoff` | for each revision, in `build/handoff/base` and `build/handoff/eco`: each level's GDS, DEF, database, netlist, LEF, Liberty and SPEF for SS, TT and FF, its constraints, and its sign-off report with timing and IR reports |
 | `make eco-tree`, `make synth-slice-eco` | the ECO revision's sources (base with `eco/*.patch`) and its synthesis |
@@ -192,7 +187,9 @@ for pictures, Verilator, and rumur for the protocol models.
 | `make handoff-eco` | the ECO revision's hand-off alone |
 | `make checks-layout`, `make check-scan-top`, `make check-xprop` | the own checks on the routed levels |
 | `make check-flow-asserts`, `make check-flow-asserts-eco` | every bench run with the flow-control checkers bound into each slice |
-| `make eco-rerouted` | the ECO slice's rerouted nets against the base slice's wiring |
+| `make eco-rerouted`, `make eco2-rerouted` | each ECO slice's rerouted nets against the wiring it started from |
+| `make find-slice-eco2`, `make spare-patch-slice-eco2`, `make equiv-spare-eco2` | the second ECO's change finder, spare patch and its proof before routing |
+| `make congestion-map-slice` | the slice's global route overflow by region and layer, and its picture |
 | `make picture-routed-slice`, `make picture-routed-top` | the routed pictures in `runs/img` |
 
 `build/` is a scratch folder; nothing under it is committed.
