@@ -416,8 +416,9 @@ Test            Clear cases
                 don't clear; writes to 13 other addresses; each slice alone;
                 a flag already clear; an execute at the rise of ``reg_ack``;
                 a sweep of a clamping execute from 0 to 110 cycles against
-                the clear on slices 0 and 3, in which the flag must change
-                exactly once from 0 to 1; 16 rounds of clears in traffic
+                the clear on every slice, in which the flag must change
+                exactly once from 0 to 1, and 24 alignment steps around its
+                change (below); 16 rounds of clears in traffic
 ``workload``    a clear and a read in each register pause of the full-rate
                 run
 ``reset_core``  a clear in cycles 0, 3 and 6 of ``rst_n``, raised during
@@ -439,14 +440,76 @@ coverage was 100% of lines and branches at both levels.
 
 What the bench can't see: a design in which the clear wins over a set in the
 same cycle would only move the sweep's change point by one offset, so the
-set-wins rule rests on the model and the proofs, not on the ports. Clears
-around ``rst_n`` are invisible at the ports, because the reset clears the
-flag anyway. The window between a must-0 and a must-1 read is about 90
-cycles wide, and the clear cases avoid back-pressure that could hold a clamp
-beyond the 48-cycle lag. Few random mutants land in the clear logic, so the
-mutant score says little about it, and the reverse-applied copy is the
-stronger evidence. The surviving top mutant is the ladder initialization
-order, as in the other revisions.
+set-wins rule rests on the model, the proofs and the CLAMPED checker below,
+not on the ports. Clears around ``rst_n`` are invisible at the ports, because
+the reset clears the flag anyway. The window between a must-0 and a must-1
+read is about 90 cycles wide, and the clear cases avoid back-pressure that
+could hold a clamp beyond the 48-cycle lag. Few random mutants land in the
+clear logic, so the mutant score says little about it, and the reverse-applied
+copy is the stronger evidence. The surviving top mutant is the ladder
+initialization order, as in the other revisions.
+
+CLAMPED checker
+~~~~~~~~~~~~~~~
+
+``eco/clear_bench.patch`` also adds ``tb/obe_clear_check.sv``, which binds a
+checker into every ``obe_slice_cfg``. At each rising edge of ``clk`` from the
+first reset on, it judges ``clamped`` against what the slice's registers saw
+in the cycle before:
+
+=============================================== ===================
+Cycle before                                    ``clamped`` after
+=============================================== ===================
+``reset`` asserted                              0
+``clamp``, with or without ``clamped_clear``    1
+``clamped_clear`` and no ``clamp``              0
+none of these                                   unchanged
+=============================================== ===================
+
+Outside reset the checker also counts a clamp in the cycle before a clear, in
+the clear's own cycle and in the cycle after, and prints the counts of its
+slice at the end of the run on a line that starts with ``CLEAR``.
+
+The ports can't place a clamp in a chosen core cycle of the clear, because
+the write crosses into ``clk`` through the register port's synchronizer. So
+the registers run follows each slice's sweep with alignment steps. The
+execute goes at every offset from three before the sweep's change point to two
+after it, and each offset is run four times, with the step's first
+``reg_clk`` edge chosen so that ``clk`` rises in a different quarter of its
+period after it. The synchronizer takes the clear a core cycle earlier or
+later with that phase. At a fixed phase the execute moves through the clear's
+cycle one cycle a step, so it lands in the cycle before, in the clear's cycle
+and in the cycle after. At any phase, an offset two or more before the change
+point must read 0 and an offset one or more after it must read 1. The counts
+below cover the whole registers run, the sweeps and the other clear cases
+included:
+
+===== ==================== ================= =================== ====== ======
+Slice Clamp a cycle before Clamp in the      Clamp a cycle after Clears Clamps
+      the clear            clear's cycle     the clear
+===== ==================== ================= =================== ====== ======
+0     4                    6                 5                   66     70
+1     5                    3                 6                   66     68
+2     5                    3                 6                   69     73
+3     5                    4                 6                   64     72
+===== ==================== ================= =================== ====== ======
+
+``make check-clear-asserts-eco2`` builds the second revision's bench with the
+flow-control checkers and this one, as ``check-flow-asserts`` does, and every
+run of ``build/eco2/aboyne_obe.json`` must pass. It then fails unless the
+registers run printed one ``CLEAR`` line for each slice with all three counts
+above 0. Like the flow-control checkers, the checker is no bench file of the
+design JSONs, so sign-off's bench, coverage and mutants run without it.
+
+``make check-clear-asserts-eco2-bad`` runs that check first. The counts must
+then fail on ``tests/cases/clear_hits_zero.log``, where slice 2 saw no clamp
+in a clear's cycle. Last, the bench is built on a copy of the revision's RTL
+edited by ``tests/cases/clear_wins.sed``, in which the clear wins over a clamp
+in the same cycle. The registers run must stop on the checker's error
+``CLAMPED 0 after a clamp in the clear's cycle, 1 expected``, which comes
+first in slice 0 at cycle 31,854, during its sweep. Run on past its errors,
+the copy gives 16 such errors, one for each clamp in a clear's cycle, while
+the bench's own reads still pass it.
 
 Scan shift and four-state simulations
 -------------------------------------
@@ -516,19 +579,21 @@ the routed netlists of the top and the slice.
 Running
 ~~~~~~~
 
-============================ ========================================================= =========
-Target                       Design                                                    About
-============================ ========================================================= =========
-``check-scan-slice``         ``build/obe_slice/final/obe_slice.v``                     5 s
-``check-scan-top``           ``build/aboyne_obe/final/aboyne_obe.v`` with the slice's  16 s
-``check-xprop-rtl``          the RTL                                                   2 s
-``check-xprop-netlist``      both routed netlists                                      3 s
-``check-xprop``              both of the above
-``checks-sim-bad``           every check on its bad input                              40 s
-``check-flow-asserts``       the bench with the flow-control checkers, on the RTL      30 s
-``check-flow-asserts-eco``   the same on the ECO revision's RTL and bench              30 s
-``check-flow-asserts-bad``   the checkers on two planted faults, after the above       80 s
-============================ ========================================================= =========
+================================ ========================================================= =========
+Target                           Design                                                    About
+================================ ========================================================= =========
+``check-scan-slice``             ``build/obe_slice/final/obe_slice.v``                     5 s
+``check-scan-top``               ``build/aboyne_obe/final/aboyne_obe.v`` with the slice's  16 s
+``check-xprop-rtl``              the RTL                                                   2 s
+``check-xprop-netlist``          both routed netlists                                      3 s
+``check-xprop``                  both of the above
+``checks-sim-bad``               every check on its bad input                              40 s
+``check-flow-asserts``           the bench with the flow-control checkers, on the RTL      30 s
+``check-flow-asserts-eco``       the same on the ECO revision's RTL and bench              30 s
+``check-flow-asserts-bad``       the checkers on two planted faults, after the above       80 s
+``check-clear-asserts-eco2``     the second ECO revision's bench with both checkers        40 s
+``check-clear-asserts-eco2-bad`` the count check and the clear-wins copy, after the above  60 s
+================================ ========================================================= =========
 
 The netlists and stitch logs can be named on the command line
 (``SCAN_SLICE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SLICE_STITCH_LOG``,

@@ -272,7 +272,7 @@
        forget_live();
        #5ps;
        if (judge_core && feed_tready) fail("feed_tready did not fall as rst_n was asserted");
-@@ -1263,6 +1336,180 @@
+@@ -1263,6 +1336,221 @@
      endtask
  
      // ---------------------------------------------------------------------------
@@ -305,11 +305,24 @@
 +      send(add_word(7801 + 4 * slice, 8 * slice + 6, BID, 4, 20));
 +    endfunction
 +
++    // A reg_clk edge that clk follows within the given quarter of its period
++    // (-1 for any). The clk period is no divisor of reg_clk's, so the edges
++    // move through every phase, but after 64 edges the next is taken anyway,
++    // since a period such as 1 ns would never leave its phase.
++    task reg_edge_in_quarter(int quarter);
++      longint since_rise;
++      for (int tries = 0; tries < 64; tries++) begin
++        @(posedge reg_clk);
++        since_rise = (longint'($realtime * 1000.0) - (period_ps - period_ps / 2)) % period_ps;
++        if (quarter < 0 || (period_ps - since_rise) * 4 / period_ps == quarter) return;
++      end
++    endtask
++
 +    // one step of the sweep: the execute goes offset core cycles after the step starts
-+    task clear_step(int slice, int offset, output bit flag, output int forced);
++    task clear_step(int slice, int offset, output bit flag, output int forced, input int quarter = -1);
 +      send_clamp_orders(slice);
 +      wait_quiet(4);
-+      @(posedge reg_clk);
++      reg_edge_in_quarter(quarter);
 +      fork
 +        begin
 +          repeat (CLEAR_LEAD - 1) @(posedge reg_clk);
@@ -330,14 +343,14 @@
 +    // before the first offset that left CLAMPED set. The flag must change
 +    // once, from 0 to 1, and the first and last steps must be decided by the
 +    // read checks alone, so that the sweep spans the clear.
-+    task clear_sweep(int slice);
++    task clear_sweep(int slice, output int first_set);
 +      bit flags[int];
 +      bit flag;
 +      int forced;
 +      int last = int'((CLEAR_LEAD + 12) * REG_PERIOD_PS / period_ps);
-+      int first_set = -1;
 +      bit previous = 0;
 +      current_case = $sformatf("CLAMPED sweep, slice %0d, execute around the clear", slice);
++      first_set = -1;
 +      for (int offset = 0; offset <= last; offset += 4) begin
 +        clear_step(slice, offset, flag, forced);
 +        flags[offset] = flag;
@@ -360,9 +373,35 @@
 +      clear_clamped(slice);
 +    endtask
 +
++    // The execute at every offset from three before the sweep's change to two
++    // after it, once for each quarter of the clk period in which clk follows
++    // the step's first reg_clk edge. The clear's synchronizer takes it a core
++    // cycle earlier or later with that phase, so we hold the phase and move
++    // the execute one cycle a step through the clear's cycle and the cycles
++    // on either side. At any phase, offsets up to two before the change must
++    // leave the flag clear and offsets from one after it must leave it set.
++    task clear_align(int slice, int change);
++      bit flag;
++      int forced;
++      current_case = $sformatf("CLAMPED alignment, slice %0d, execute in the cycles around the clear", slice);
++      for (int offset = change - 3; offset <= change + 2; offset++) begin
++        for (int quarter = 0; quarter < 4; quarter++) begin
++          clear_step(slice, offset, flag, forced, quarter);
++          if (offset <= change - 2 && flag) begin
++            fail($sformatf("CLAMPED reads 1 for an execute at offset %0d, quarter %0d", offset, quarter));
++          end
++          if (offset >= change + 1 && !flag) begin
++            fail($sformatf("CLAMPED reads 0 for an execute at offset %0d, quarter %0d", offset, quarter));
++          end
++        end
++      end
++      clear_clamped(slice);
++    endtask
++
 +    task clear_cases();
 +      bit flag;
 +      int forced;
++      int change;
 +      logic [11:0] elsewhere[$] = '{12'h000, 12'h101, 12'h104, 12'h180, 12'h1FF, 12'h201, 12'h2F0, 12'h500,
 +                                    12'h600, 12'h700, 12'h800, 12'hD00, 12'hF00};
 +
@@ -417,8 +456,10 @@
 +        clear_clamped(slice);
 +      end
 +
-+      clear_sweep(0);
-+      clear_sweep(3);
++      for (int slice = 0; slice < SLICES; slice++) begin
++        clear_sweep(slice, change);
++        clear_align(slice, change);
++      end
 +      read_all_clamped();
 +    endtask
 +
@@ -453,7 +494,7 @@
      // Runs
  
      task configure_all(int first, int last);
-@@ -1275,6 +1522,7 @@
+@@ -1275,6 +1563,7 @@
      // sustained workload at one word a cycle
      task test_workload();
        int figure;
@@ -461,7 +502,7 @@
        generator_setup(0, 31);
        start_up(CORE_RESET_CYCLES, REGISTER_RESET_CYCLES);
        fork
-@@ -1295,6 +1543,9 @@
+@@ -1295,6 +1584,9 @@
          reg_read(12'h001 + 12'(random_below(3)));
          reg_read(overflow_register(random_below(4)));
          reg_read(slice_status_register(int'(generated % 4)));
@@ -471,7 +512,7 @@
        end
        while (generated < 4000) @(posedge clk);
        generator_on = 0;
-@@ -2273,6 +2524,100 @@
+@@ -2273,6 +2565,100 @@
        end
      endtask
  
@@ -572,7 +613,7 @@
      task test_reset_core();
        bit completed;
        generator_setup(0, 31);
-@@ -2326,6 +2671,7 @@
+@@ -2326,6 +2712,7 @@
        for (int instrument = 0; instrument < 8; instrument++) configure_instrument(instrument, 7, 0, 200);
        current_case = "traffic after the sweep";
        traffic(300);
@@ -580,7 +621,7 @@
        finish_run();
      endtask
  
-@@ -2387,6 +2733,7 @@
+@@ -2387,6 +2774,7 @@
        generator_on = 0;
        wait_feed_idle();
        strict_rate = 0;
@@ -588,7 +629,7 @@
        finish_run();
      endtask
  
-@@ -2474,6 +2821,28 @@
+@@ -2474,6 +2862,28 @@
        wait_init();
        configure_instrument(9, 7, 0, 200);
        traffic(200);
@@ -617,7 +658,7 @@
        finish_run();
      endtask
  
-@@ -2579,8 +2948,8 @@
+@@ -2579,8 +2989,8 @@
        send(add_word(231, 29, ASK, 25, 1));
        wait_quiet(8);
  
@@ -628,7 +669,7 @@
        current_case = "CLAMPED through writes and resets";
        set_clamped('{1, 3});
        write_register(slice_status_register(1), 32'h0000_0000);
-@@ -2599,6 +2968,8 @@
+@@ -2599,6 +3009,8 @@
        both_reset();
        reg_read(slice_status_register(2));
        wait_init();
@@ -637,3 +678,77 @@
        finish_run();
      endtask
  
+--- /dev/null
++++ b/tb/obe_clear_check.sv
+@@ -0,0 +1,71 @@
++// Next-state checker of CLAMPED, bound into each slice's registers
++
++// The flag at an edge is judged against the reset, clamp and clear sampled at
++// the edge before, and a clamp in the clear's cycle must leave it set.
++module obe_clear_check (
++  input logic clk,
++  input logic reset,
++  input logic clamp,
++  input logic clear,
++  input logic flag
++);
++
++  bit reset_seen = 0;
++  logic reset_q;
++  logic clamp_q;
++  logic clear_q;
++  logic flag_q;
++  longint cycle = 0;
++  longint clamps = 0;
++  longint clears = 0;
++  longint clamp_before = 0;
++  longint clamp_with = 0;
++  longint clamp_after = 0;
++
++  always @(posedge clk) begin
++    cycle++;
++    if (reset_seen) begin
++      if (reset_q) begin
++        if (flag !== 1'b0) $error("CLAMPED %b after a cycle in reset, 0 expected, cycle %0d", flag, cycle);
++      end else if (clamp_q) begin
++        if (flag !== 1'b1) begin
++          $error("CLAMPED %b after a clamp%s, 1 expected, cycle %0d", flag, clear_q ? " in the clear's cycle" : "",
++                 cycle);
++        end
++      end else if (clear_q) begin
++        if (flag !== 1'b0) $error("CLAMPED %b after a clear with no clamp, 0 expected, cycle %0d", flag, cycle);
++      end else if (flag !== flag_q) begin
++        $error("CLAMPED went from %b to %b with no clamp, clear or reset, cycle %0d", flag_q, flag, cycle);
++      end
++
++      // hits, outside reset
++      if (!reset) begin
++        if (clamp) clamps++;
++        if (clear) clears++;
++        if (clamp && clear) clamp_with++;
++        if (clear && !reset_q && clamp_q) clamp_before++;
++        if (clamp && !reset_q && clear_q) clamp_after++;
++      end
++    end
++
++    if (reset) reset_seen = 1;
++    reset_q = reset;
++    clamp_q = clamp;
++    clear_q = clear;
++    flag_q = flag;
++  end
++
++  final begin
++    $write("CLEAR %m: clamp a cycle before the clear %0d, in its cycle %0d, ", clamp_before, clamp_with);
++    $display("a cycle after it %0d, of %0d clears and %0d clamps", clamp_after, clears, clamps);
++  end
++
++endmodule
++
++bind obe_slice_cfg obe_clear_check u_clear_check (
++  .clk(clk),
++  .reset(reset),
++  .clamp(clamp),
++  .clear(clamped_clear),
++  .flag(clamped)
++);
