@@ -171,7 +171,9 @@ FLOW_BENCH = python3 -c 'import json, sys; bench = json.load(open("$(FLOW_DESIGN
 FLOW_BENCH_FILES = $(shell $(FLOW_BENCH) files)
 FLOW_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
 FLOW_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(FLOW_DESIGN)"))["clocks"][0]["period_ns"])')
-FLOW_BAD_RUN = +test=backpressure +seed=3 +period_ns=$(FLOW_PERIOD)
+FLOW_BAD_TEST = +test=backpressure +seed=3
+FLOW_BAD_RUN = $(FLOW_BAD_TEST) +period_ns=$(FLOW_PERIOD)
+FLOW_BAD_TARGET = check-flow-asserts-bad
 FLOW_BUILD = timeout $(SIMS_TIMEOUT) $(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module obe_tb \
 	-j $(SIMS_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
@@ -186,12 +188,12 @@ define flow_build
 endef
 
 # a run passes when its last line is BENCH PASS and no error was printed
-flow_passed = { ! grep -q "%Error" $(1) && grep -v "^- \|^$$" $(1) | tail -n 1 | grep -qx "BENCH PASS"; }
+flow_passed = { ! grep -q "%Error" $(1) && grep -v "^- \|^CLEAR \|^$$" $(1) | tail -n 1 | grep -qx "BENCH PASS"; }
 
 .PHONY: check-flow-asserts check-flow-asserts-bad
 check-flow-asserts: $(SIMS_CELLS)
 	@test -n "$(FLOW_RTL_FILES)" && test -n "$(FLOW_BENCH_FILES)" || { echo "sims: no files in $(FLOW_DESIGN)"; exit 1; }
-	@test -f $(FLOW_CHECKERS) || { echo "sims: $(FLOW_CHECKERS) is missing"; exit 1; }
+	$(call need_files,$(FLOW_CHECKERS))
 	rm -rf $(FLOW_DIR) && mkdir -p $(FLOW_DIR)
 	$(call flow_build,$(FLOW_DIR),$(FLOW_RTL_FILES))
 	@runs=0; failed=0; while read -r args; do \
@@ -206,26 +208,27 @@ check-flow-asserts: $(SIMS_CELLS)
 	  || { echo "check-flow-asserts: FAIL, the backpressure run never showed '$$milestone'"; exit 1; }; done
 	@echo "check-flow-asserts: PASS, every run with the checkers bound into each slice"
 
-# $(call flow_bad,NAME,FILE,SED): the RTL copied, FILE edited by SED
+# $(call flow_bad,NAME,FILE,SED): the RTL of FLOW_DESIGN copied, FILE
+# edited by SED
 define flow_bad
 	rm -rf $(FLOW_BAD_DIR)/$(1) && mkdir -p $(FLOW_BAD_DIR)/$(1)/rtl
-	cp $(XPROP_RTL_FILES) $(FLOW_BAD_DIR)/$(1)/rtl/
+	cp $(FLOW_RTL_FILES) $(FLOW_BAD_DIR)/$(1)/rtl/
 	sed -f $(3) $(2) > $(FLOW_BAD_DIR)/$(1)/rtl/$(notdir $(2))
-	@! cmp -s $(2) $(FLOW_BAD_DIR)/$(1)/rtl/$(notdir $(2)) || { echo "check-flow-asserts-bad: $(3) did not apply"; exit 1; }
-	@grep -q "^# expect: " $(3) || { echo "check-flow-asserts-bad: $(3) expects no message"; exit 1; }
-	$(call flow_build,$(FLOW_BAD_DIR)/$(1),$(addprefix $(FLOW_BAD_DIR)/$(1)/rtl/,$(notdir $(XPROP_RTL_FILES))))
+	@! cmp -s $(2) $(FLOW_BAD_DIR)/$(1)/rtl/$(notdir $(2)) || { echo "$(FLOW_BAD_TARGET): $(3) did not apply"; exit 1; }
+	@grep -q "^# expect: " $(3) || { echo "$(FLOW_BAD_TARGET): $(3) expects no message"; exit 1; }
+	$(call flow_build,$(FLOW_BAD_DIR)/$(1),$(addprefix $(FLOW_BAD_DIR)/$(1)/rtl/,$(notdir $(FLOW_RTL_FILES))))
 	@if timeout 300 $(FLOW_BAD_DIR)/$(1)/obj/bench $(FLOW_BAD_RUN) > $(FLOW_BAD_DIR)/$(1)/run.log 2>&1 \
 	  && $(call flow_passed,$(FLOW_BAD_DIR)/$(1)/run.log); then \
-	  echo "check-flow-asserts-bad: the run passed $(3)"; exit 1; fi
+	  echo "$(FLOW_BAD_TARGET): the run passed $(3)"; exit 1; fi
 	@first=$$(grep -m 1 "%Error" $(FLOW_BAD_DIR)/$(1)/run.log); echo "$(1), as sign-off runs it: $$first"; \
 	  found=0; while read -r message; do case "$$first" in *"$$message"*) found=1;; esac; done \
 	    < <(sed -n "s/^# expect: //p" $(3)); \
-	  test $$found = 1 || { echo "check-flow-asserts-bad: the first error is none of those that $(3) expects"; exit 1; }
+	  test $$found = 1 || { echo "$(FLOW_BAD_TARGET): the first error is none of those that $(3) expects"; exit 1; }
 	@timeout 300 $(FLOW_BAD_DIR)/$(1)/obj/bench $(FLOW_BAD_RUN) +verilator+error+limit+1000000 \
 	  > $(FLOW_BAD_DIR)/$(1)/run_on.log 2>&1; \
 	  sed -n "s/^# expect: //p" $(3) | while read -r message; do \
 	    grep -m 1 -F "$$message" $(FLOW_BAD_DIR)/$(1)/run_on.log | grep "%Error" \
-	      || { echo "check-flow-asserts-bad: no error '$$message' on $(3)"; exit 1; }; \
+	      || { echo "$(FLOW_BAD_TARGET): no error '$$message' on $(3)"; exit 1; }; \
 	  done
 	@echo "$(1): the checkers failed the run on $(3), as they must"
 endef
@@ -236,3 +239,62 @@ check-flow-asserts-bad: check-flow-asserts
 	$(call flow_bad,link_window_3,rtl/obe_slice.sv,tests/cases/flow_link_window_3.sed)
 	$(call flow_bad,reserve_over,rtl/obe_trigger_fifo.sv,tests/cases/flow_reserve_over.sed)
 	@echo "check-flow-asserts-bad: every flow-control checker failed on its planted fault, as it must"
+
+# CLAMPED checker of the second ECO revision (tb/obe_clear_check.sv of its
+# tree), bound beside the flow-control checkers into each slice's registers.
+# Every run of the revision's design JSON must pass as check-flow-asserts
+# requires. The registers run holds the sweeps that put a clamping execute
+# around a clear, and in each slice its checker must count an execute in the
+# cycle before the clear, in the clear's cycle and in the cycle after, since
+# a set-wins rule that was never exercised would pass unseen. A missing or
+# unparsed count line fails as well.
+#
+# check-clear-asserts-eco2-bad builds the same bench on a copy of the
+# revision's RTL in which the clear wins over a clamp in its cycle
+# (tests/cases/clear_wins.sed), and the registers run must fail on the
+# set-wins rule, as flow_bad runs its cases.
+CLEAR_SIMS_DIR = build/sims_eco2_clear
+CLEAR_DESIGN = build/eco2/aboyne_obe.json
+CLEAR_TREE = build/eco2/tree
+CLEAR_VARIABLES = SIMS_DIR=$(CLEAR_SIMS_DIR) FLOW_DESIGN=$(CLEAR_DESIGN) FLOW_DIR=$(CLEAR_SIMS_DIR)/flow \
+	FLOW_CHECKERS="$(CLEAR_TREE)/tb/obe_flow_check.sv $(CLEAR_TREE)/tb/obe_clear_check.sv"
+CLEAR_LOG = $(CLEAR_SIMS_DIR)/flow/run.test=registers.log
+CLEAR_SLICES = 0 1 2 3
+CLEAR_HITS = s/^CLEAR obe_tb\.dut\.u_slice\([0-9]\)\.u_cfg\.u_clear_check: clamp a cycle before the clear \([0-9]*\), in its cycle \([0-9]*\), a cycle after it \([0-9]*\), of [0-9]* clears and [0-9]* clamps$$/\1 \2 \3 \4/p
+
+# $(call clear_counts,LOG): one line for each slice, every count above 0
+clear_counts = { grep "^CLEAR " $(1) || { echo "check-clear-asserts-eco2: FAIL, no CLEAR counts in $(1)"; exit 1; }; \
+	test $$(grep -c "^CLEAR " $(1)) = $$(sed -n '$(CLEAR_HITS)' $(1) | wc -l) \
+	  || { echo "check-clear-asserts-eco2: FAIL, a CLEAR line of $(1) is not understood"; exit 1; }; \
+	for slice in $(CLEAR_SLICES); do \
+	  hits=$$(sed -n '$(CLEAR_HITS)' $(1) | grep "^$$slice "); \
+	  test $$(echo "$$hits" | grep -c .) = 1 \
+	    || { echo "check-clear-asserts-eco2: FAIL, slice $$slice has no single CLEAR line in $(1)"; exit 1; }; \
+	  read -r slice before within after <<< "$$hits"; \
+	  test $$before -gt 0 && test $$within -gt 0 && test $$after -gt 0 \
+	    || { echo "check-clear-asserts-eco2: FAIL, slice $$slice: $$before clamps a cycle before a clear," \
+	         "$$within in its cycle, $$after a cycle after it"; exit 1; }; \
+	done; }
+
+.PHONY: check-clear-asserts-eco2 check-clear-asserts-eco2-bad flow-asserts-bad-case
+check-clear-asserts-eco2: $(CLEAR_DESIGN)
+	$(MAKE) --no-print-directory check-flow-asserts $(CLEAR_VARIABLES)
+	@$(call clear_counts,$(CLEAR_LOG))
+	@echo "check-clear-asserts-eco2: PASS, the CLAMPED checker in each slice saw a clamp before, in and after a clear's cycle"
+
+# The counts are also held to a log in which one slice never saw a clamp in
+# the clear's cycle.
+check-clear-asserts-eco2-bad: check-clear-asserts-eco2
+	@mkdir -p $(CLEAR_SIMS_DIR)/bad
+	@if ($(call clear_counts,tests/cases/clear_hits_zero.log)) > $(CLEAR_SIMS_DIR)/bad/hits_zero.log 2>&1; then \
+	  echo "$@: the counts passed tests/cases/clear_hits_zero.log"; exit 1; fi
+	@line=$$(grep "FAIL, slice 2: .* 0 in its cycle" $(CLEAR_SIMS_DIR)/bad/hits_zero.log) \
+	  || { cat $(CLEAR_SIMS_DIR)/bad/hits_zero.log; exit 1; }; echo "clear_hits_zero.log, as it must: $${line#*: }"
+	$(MAKE) --no-print-directory flow-asserts-bad-case $(CLEAR_VARIABLES) FLOW_BAD_DIR=$(CLEAR_SIMS_DIR)/bad \
+	  FLOW_BAD_TEST=+test=registers FLOW_BAD_TARGET=$@ FLOW_BAD_CASE=clear_wins \
+	  FLOW_BAD_FILE=$(CLEAR_TREE)/rtl/obe_slice_cfg.sv FLOW_BAD_SED=tests/cases/clear_wins.sed
+	@echo "$@: the counts failed on a zero and the CLAMPED checker on the clear-wins copy, as they must"
+
+# one planted fault, named on the command line
+flow-asserts-bad-case:
+	$(call flow_bad,$(FLOW_BAD_CASE),$(FLOW_BAD_FILE),$(FLOW_BAD_SED))
