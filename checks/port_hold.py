@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold at each top input port and slice pin, the top alone and the slice alone against flat timing."""
+"""Hold or setup at each top port and slice pin, the top alone and the slice alone against flat timing."""
 
 import argparse
 import math
@@ -8,11 +8,22 @@ import re
 import sys
 
 DIRECTIONS = ("input", "output", "inout")
+CHECKS = ("hold", "setup")
 LARGEST = 20
 
 
 class Unreadable(Exception):
     pass
+
+
+def parse_figure(word, path, number, line, what):
+    try:
+        value = float(word)
+    except ValueError:
+        raise Unreadable(f"{path}:{number}: unparsed {what} '{word}': {line}")
+    if not math.isfinite(value):
+        raise Unreadable(f"{path}:{number}: unparsed {what} '{word}': {line}")
+    return value
 
 
 def parse_entry(words, path, number, line):
@@ -21,17 +32,33 @@ def parse_entry(words, path, number, line):
         return words[0]
     if len(words) != 3:
         raise Unreadable(f"{path}:{number}: unread line: {line}")
-    try:
-        slack = float(words[0])
-    except ValueError:
-        raise Unreadable(f"{path}:{number}: unparsed slack '{words[0]}': {line}")
-    if not math.isfinite(slack):
-        raise Unreadable(f"{path}:{number}: unparsed slack '{words[0]}': {line}")
-    return (slack, words[1], words[2])
+    return (parse_figure(words[0], path, number, line, "slack"), words[1], words[2])
 
 
-def read_reading(path, side):
-    reading = {"ports": {}, "pins": {}, "registers": {}, "references": {}, "unannotated": None}
+def parse_through(words, path, number, line):
+    """A pass-through port: budget, then none or slack and the arrivals at the port and the slice pin."""
+    if len(words) not in (6, 8) or words[3] not in ("input", "output") or (len(words) == 6) != (words[5] == "none"):
+        raise Unreadable(f"{path}:{number}: unread line: {line}")
+    budget = None if words[4] == "none" else parse_figure(words[4], path, number, line, "budget")
+    if len(words) == 6:
+        return words[3], budget, "none"
+    slack, port_arrival, pin_arrival = (parse_figure(word, path, number, line, what) for word, what in
+                                        zip(words[5:], ("slack", "arrival", "arrival")))
+    return words[3], budget, (slack, port_arrival, pin_arrival)
+
+
+def parse_boundary(words, path, number, line):
+    """A slice port with its own budget and slack."""
+    if len(words) != 5 or words[2] not in ("input", "output"):
+        raise Unreadable(f"{path}:{number}: unread line: {line}")
+    budget = None if words[3] == "none" else parse_figure(words[3], path, number, line, "budget")
+    slack = None if words[4] == "none" else parse_figure(words[4], path, number, line, "slack")
+    return words[2], budget, slack
+
+
+def read_reading(path, side, check):
+    reading = {"ports": {}, "pins": {}, "registers": {}, "references": {}, "unannotated": None,
+               "throughs": {}, "boundaries": {}}
     header = None
     ended = False
     with open(path) as handle:
@@ -44,11 +71,14 @@ def read_reading(path, side):
                 raise Unreadable(f"{path}:{number}: line after the end: {line}")
             kind = words[0]
             if header is None:
-                if kind != "reading" or len(words) != 4:
+                # a hold reading has no word for its check
+                if kind != "reading" or len(words) not in (4, 5) or words[4:] not in ([], ["setup"]):
                     raise Unreadable(f"{path}:{number}: no reading line at the start: {line}")
-                header = words[1:]
+                header = words[1:4] + (words[4:] or ["hold"])
                 if header[0] != side:
                     raise Unreadable(f"{path}: a reading of the {header[0]} side, where the {side} side was expected")
+                if header[3] != check:
+                    raise Unreadable(f"{path}: a {header[3]} reading, where a {check} reading was expected")
                 continue
             if kind == "unannotated" and len(words) == 2 and words[1].isdigit():
                 reading["unannotated"] = int(words[1])
@@ -72,6 +102,15 @@ def read_reading(path, side):
                 if entry == "clock":
                     raise Unreadable(f"{path}:{number}: unread line: {line}")
                 reading["pins"][words[1]] = (words[2], entry)
+            elif kind == "through" and side != "slice" and len(words) >= 2:
+                key = tuple(words[1:3])
+                if key in reading["throughs"]:
+                    raise Unreadable(f"{path}:{number}: {' > '.join(key)} read twice")
+                reading["throughs"][key] = parse_through(words, path, number, line)
+            elif kind == "boundary" and side == "slice" and len(words) >= 2:
+                if words[1] in reading["boundaries"]:
+                    raise Unreadable(f"{path}:{number}: boundary {words[1]} read twice")
+                reading["boundaries"][words[1]] = parse_boundary(words, path, number, line)
             elif kind == "end" and len(words) == 1:
                 ended = True
             else:
@@ -88,7 +127,15 @@ def read_reading(path, side):
         raise Unreadable(f"{path}: no port read")
     if not reading["registers"]:
         raise Unreadable(f"{path}: no register to register figure")
-    reading["mode"], reading["corner"] = header[1], header[2]
+    for (port, pin), (direction, budget, entry) in reading["throughs"].items():
+        if reading["pins"].get(pin, (None,))[0] != direction:
+            raise Unreadable(f"{path}: pass-through {port} > {pin} has no {direction} pin line")
+        if port not in reading["ports"] and (direction == "input" or check == "setup"):
+            raise Unreadable(f"{path}: pass-through {port} > {pin} has no port line")
+    for port, (direction, budget, entry) in reading["boundaries"].items():
+        if port not in reading["ports"] and (direction == "input" or check == "setup"):
+            raise Unreadable(f"{path}: boundary {port} has no port line")
+    reading["mode"], reading["corner"], reading["check"] = header[1], header[2], header[3]
     return reading
 
 
@@ -151,6 +198,8 @@ def compare(top, flat, slice_alone):
         if (reading["mode"], reading["corner"]) != (top["mode"], top["corner"]):
             raise Unreadable(f"readings of {top['mode']} at {top['corner']} and {reading['mode']} at {reading['corner']}")
     misses = []
+    # the slice alone reads setup at its outputs too
+    directions = ("input", "output") if top["check"] == "setup" else ("input",)
 
     # top ports and slice pins, the top alone against flat
     match(top["ports"], flat["ports"], sorted(set(top["ports"]) | set(flat["ports"])), "top", misses)
@@ -167,11 +216,15 @@ def compare(top, flat, slice_alone):
     # slice ports, the slice alone against each copy in flat
     for slice_name in slices:
         copy = {name.split("/", 1)[1]: entry for name, (direction, entry) in flat["pins"].items()
-                if name.startswith(slice_name + "/") and direction == "input"}
+                if name.startswith(slice_name + "/") and direction in directions}
         copy = {name: "clock" if slice_alone["ports"].get(name) == "clock" and entry == "none" else entry
                 for name, entry in copy.items()}
+        # An output that drives nothing in the top has no path there, so it is not compared.
+        own = {name: "none" if copy.get(name) == "none" and top_pins.get(f"{slice_name}/{name}") == "none" and
+               flat["pins"][f"{slice_name}/{name}"][0] == "output" else entry
+               for name, entry in slice_alone["ports"].items()}
         found = []
-        match(slice_alone["ports"], copy, sorted(set(slice_alone["ports"]) | set(copy)), "slice", found)
+        match(own, copy, sorted(set(own) | set(copy)), "slice", found)
         misses += [f"{slice_name}: {miss}" for miss in found]
 
     if "top" not in top["registers"] or "top" not in flat["registers"]:
@@ -191,10 +244,54 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def budget_text(budget):
+    return "none" if budget is None else f"{budget:.1f}"
+
+
+def pass_through(top, flat, slice_alone):
+    """Pass-through ports must be traced alike in the top alone and flat, and each slice pin read in the slice alone."""
+    if not flat["throughs"]:
+        raise Unreadable("the flat reading traces no port through to a slice pin")
+    misses = []
+    for key in sorted(set(top["throughs"]) | set(flat["throughs"]), key=lambda key: (natural(key[0]), natural(key[1]))):
+        name = " > ".join(key)
+        if key not in top["throughs"]:
+            misses.append(f"{name} is traced in flat and not in the top alone")
+            continue
+        if key not in flat["throughs"]:
+            misses.append(f"{name} is traced in the top alone and not in flat")
+            continue
+        (direction, budget, alone), (_, flat_budget, flat_entry) = top["throughs"][key], flat["throughs"][key]
+        if budget != flat_budget:
+            misses.append(f"{name} has the budget {budget_text(budget)} in the top alone and "
+                          f"{budget_text(flat_budget)} in flat")
+        if isinstance(alone, tuple) != isinstance(flat_entry, tuple):
+            misses.append(f"{name} is {text(alone)} in the top alone and {text(flat_entry)} in flat")
+        port = key[1].split("/", 1)[1]
+        if slice_alone["boundaries"].get(port, (None,))[0] != direction:
+            misses.append(f"{name} has no {direction} boundary line for {port} in the slice alone")
+    if misses:
+        count = f"{len(misses)} pass-through port" if len(misses) == 1 else f"{len(misses)} pass-through ports"
+        raise Unreadable(f"{count} can't be compared: " + "; ".join(misses[:6]))
+
+
+def wire(direction, entry):
+    """Delay between the top port and the slice on the path, buffers included."""
+    if not isinstance(entry, tuple):
+        return None
+    slack, port_arrival, pin_arrival = entry
+    return pin_arrival - port_arrival if direction == "input" else port_arrival - pin_arrival
+
+
+def figure_text(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
 def report(top, flat, slice_alone, slices):
-    mode, corner = top["mode"], top["corner"]
-    lines = [f"Hold at {corner} in {mode} mode, the top alone and the slice alone against flat timing (ps)", ""]
-    lines.append("A difference is flat minus alone, so a negative one is where flat timing reads hold worse.")
+    mode, corner, check = top["mode"], top["corner"], top["check"]
+    lines = [f"{check.capitalize()} at {corner} in {mode} mode, the top alone and the slice alone against flat "
+             "timing (ps)", ""]
+    lines.append(f"A difference is flat minus alone, so a negative one is where flat timing reads {check} worse.")
     lines.append("")
 
     lines.append("Reference pins of the port budgets")
@@ -203,6 +300,30 @@ def report(top, flat, slice_alone, slices):
         for clock, found in sorted(reading["references"].items()):
             rows.append([clock, side, f"{found[1]:.1f}", found[0]] if found else [clock, side, "none", ""])
     lines += table(rows, ["clock", "side", "arrival", "pin"]) + [""]
+
+    # pass-through ports
+    rows = []
+    worst_through = None
+    for (port, pin), (direction, budget, flat_entry) in sorted(
+            flat["throughs"].items(), key=lambda item: (item[1][0], natural(item[0][0]), natural(item[0][1]))):
+        alone = top["throughs"][(port, pin)][2]
+        own_budget, own = slice_alone["boundaries"][pin.split("/", 1)[1]][1:]
+        gap = flat_entry[0] - alone[0] if isinstance(flat_entry, tuple) else None
+        rows.append([port, pin, direction, budget_text(own_budget), budget_text(budget),
+                     figure_text(wire(direction, flat_entry)), figure_text(wire(direction, alone)),
+                     text(flat_entry), text(alone), figure_text(own), figure_text(gap)])
+        if isinstance(flat_entry, tuple) and (worst_through is None or flat_entry[0] < worst_through[0]):
+            worst_through = (flat_entry[0], port, pin, rows[-1])
+    through_lines = table(rows, ["top port", "slice pin", "direction", "slice budget", "top budget", "top wire",
+                                 "top wire alone", "flat", "top alone", "slice alone", "difference"])
+    through_lines = ["Pass-through ports, with the top wire from port to slice pin and the difference flat minus "
+                     "top alone"] + through_lines
+    if worst_through:
+        row = worst_through[3]
+        toward = "from" if row[2] == "output" else "into"
+        through_lines.append(f"Worst pass-through in flat: {worst_through[1]} {toward} {worst_through[2]}, {row[7]} ps "
+                             f"({row[8]} top alone, {row[9]} slice alone, top wire {row[5]} ps)")
+    lines += through_lines + [""]
 
     # every pin of the top alone against flat
     entries = []
@@ -275,15 +396,16 @@ def report(top, flat, slice_alone, slices):
 
     untimed = sum(1 for entry in entries if entry[2] == "none")
     worst = timed[0] if timed else None
-    summary = (f"port hold {mode} {corner}: {len(top['ports'])} top ports and {len(top['pins'])} slice pins read on both "
-               f"sides, {untimed} without a hold path")
+    summary = (f"port {check} {mode} {corner}: {len(top['ports'])} top ports and {len(top['pins'])} slice pins read on "
+               f"both sides, {untimed} without a {check} path")
     if worst:
         summary += (f", worst difference {difference(worst[2], worst[3]):.1f} ps at {worst[0]}"
                     f" ({text(worst[2])} alone, {text(worst[3])} flat)")
     if worst_slice:
         summary += f", slice ports {worst_slice[0]:.1f} ps at {worst_slice[1]}"
     lines.append(summary)
-    short = ["Groups of the top alone against flat (worst in each group)"] + group_lines + [""]
+    short = through_lines + [""]
+    short += ["Groups of the top alone against flat (worst in each group)"] + group_lines + [""]
     short += ["Register to register inside each level"] + register_lines + ["", summary]
     return lines, short
 
@@ -294,17 +416,19 @@ def main():
     parser.add_argument("flat", help="reading of the flat hierarchy")
     parser.add_argument("slice", help="reading of the slice alone")
     parser.add_argument("--out", help="file for the whole table, written only when every pin is compared")
+    parser.add_argument("--check", choices=CHECKS, default="hold", help="the check that the readings hold")
     arguments = parser.parse_args()
     try:
-        top = read_reading(arguments.top, "top")
-        flat = read_reading(arguments.flat, "flat")
-        slice_alone = read_reading(arguments.slice, "slice")
+        top = read_reading(arguments.top, "top", arguments.check)
+        flat = read_reading(arguments.flat, "flat", arguments.check)
+        slice_alone = read_reading(arguments.slice, "slice", arguments.check)
         slices = compare(top, flat, slice_alone)
+        pass_through(top, flat, slice_alone)
         lines, short = report(top, flat, slice_alone, slices)
     except (OSError, Unreadable) as error:
         if arguments.out and os.path.exists(arguments.out):
             os.remove(arguments.out)
-        print(f"FAIL port hold: {error}")
+        print(f"FAIL port {arguments.check}: {error}")
         return 1
     if arguments.out:
         with open(arguments.out, "w") as handle:

@@ -1,10 +1,16 @@
-# Worst hold by port and slice pin on one side: the top alone, flat or the slice alone
+# Worst hold or setup by port and slice pin on one side: the top alone, flat or the slice alone
 
 set side $::env(CHECK_SIDE)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set reading_file $::env(CHECK_READING)
 set thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+set delay [expr {[info exists ::env(CHECK_DELAY)] ? $::env(CHECK_DELAY) : "min"}]
+if {$delay ni {min max}} {
+  puts "port check: no path delay $delay, only min or max"
+  exit 1
+}
+set check [dict get {min hold max setup} $delay]
 
 # design of the side
 # The top alone sees each slice through its routed timing view, so the slice
@@ -55,13 +61,13 @@ switch -- $side {
     set spefs [list {} $::env(CHECK_SLICE_SPEF)]
   }
   default {
-    puts "port hold: no side $side, only top, flat or slice"
+    puts "port $check: no side $side, only top, flat or slice"
     exit 1
   }
 }
 set slices [lsort -dictionary $slices]
 if {$side ne "slice" && [llength $slices] == 0} {
-  puts "port hold: no obe_slice instance on the $side side"
+  puts "port $check: no obe_slice instance on the $side side"
   exit 1
 }
 
@@ -84,14 +90,19 @@ set_propagated_clock [all_clocks]
 read_parasitics $spefs
 
 set reading [open $reading_file w]
-puts $reading "reading $side $mode $corner"
+# A hold reading keeps its header without the check, as the older ones have it.
+set header "reading $side $mode $corner"
+if {$check eq "setup"} {
+  append header " setup"
+}
+puts $reading $header
 
 # annotation
 # Only a driver whose net has a load counts. The routed netlists keep some
 # unused adder outputs on nets of their own.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts "port hold: no annotation count in: $annotation"
+  puts "port $check: no annotation count in: $annotation"
   exit 1
 }
 set loaded 0
@@ -119,15 +130,15 @@ foreach clock [all_clocks] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late]} {
-    puts "port hold: no clock arrival at [get_full_name $pin]"
+    puts "port $check: no clock arrival at [get_full_name $pin]"
     exit 1
   }
   puts $reading [format "reference %s %s %.1f" [get_name $clock] [get_full_name $pin] \
     [expr {($early + $late) / 2 / [sta::time_sta_ui 1e-12]}]]
 }
 
-proc worst_hold {args} {
-  set ends [find_timing_paths -path_delay min {*}$args -group_path_count 1 -sort_by_slack]
+proc worst_path {args} {
+  set ends [find_timing_paths -path_delay $::delay {*}$args -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     return none
   }
@@ -136,14 +147,189 @@ proc worst_hold {args} {
     [get_full_name [get_property $end endpoint]]
 }
 
-# input ports
-# A clock port starts no data path, so it is listed without a query.
+# port budgets of the applied constraints
+# The SDC sets them against a reference pin that the session picks, so they
+# are read back from the constraints as written rather than from the file.
+set budgets [dict create]
+set applied [file rootname $reading_file].sdc
+write_sdc $applied
+set handle [open $applied]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  if {![regexp {^set_(input|output)_delay (\S+) .*\[get_ports \{([^{}\s]+)\}\]$} $line -> direction value port] ||
+      ![string is double -strict $value]} {
+    puts "port $check: unread delay in $applied: $line"
+    exit 1
+  }
+  set value [format %.1f [expr {$value / [sta::time_sta_ui 1e-12]}]]
+  foreach side_of_check {min max} {
+    if {[regexp -- "-$side_of_check\\M" $line] || ![regexp -- {-(min|max)\M} $line]} {
+      dict lappend budgets [list $port $direction $side_of_check] $value
+    }
+  }
+}
+close $handle
+
+proc budget {port direction} {
+  set key [list $port $direction $::delay]
+  if {![dict exists $::budgets $key]} {
+    return none
+  }
+  set values [lsort -unique [dict get $::budgets $key]]
+  if {[llength $values] != 1} {
+    puts "port $::check: $port has the $direction delays $values, so its budget is not one number"
+    exit 1
+  }
+  return $values
+}
+
+# pass-through ports
+# A port is traced through the top's buffers and inverters, net by net, to
+# the slice pins on those nets. A hierarchical pin lies on no net's pin list,
+# so each slice pin is found from its outer net.
+proc buffer_like {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "obe_slice"} {
+    return 0
+  }
+  set master [get_lib_cells -quiet -of_objects $cell]
+  expr {[llength $master] == 1 && ([get_property $master is_buffer] || [get_property $master is_inverter])}
+}
+
+proc traced_nets {net direction} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set name [get_full_name $net]
+    if {[lsearch -exact $found $name] >= 0} {
+      continue
+    }
+    lappend found $name
+    set toward [expr {$direction eq "input" ? "input" : "output"}]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $toward"] {
+      if {![buffer_like $pin]} {
+        continue
+      }
+      set away [expr {$direction eq "input" ? "output" : "input"}]
+      foreach next [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == $away"] {
+        lappend pending {*}[get_nets -quiet -of_objects $next]
+      }
+    }
+  }
+  return $found
+}
+
+proc first_point {points slice direction} {
+  if {$direction eq "output"} {
+    set points [lreverse $points]
+  }
+  foreach point $points {
+    set name [get_full_name [get_property $point pin]]
+    if {[string first $slice/ $name] == 0} {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+
+# Their paths are read ahead of all others, because the timer stops giving
+# path points after about a thousand path queries in one session.
 set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
-foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
-  if {[lsearch -exact $data_inputs $port] < 0} {
-    puts $reading "port $port clock"
+set passing {}
+if {$side eq "slice"} {
+  foreach port [lsort -dictionary $data_inputs] {
+    lappend passing "boundary $port input [budget $port input] [lindex [worst_path -from [get_ports $port]] 0]"
+  }
+  foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+    lappend passing "boundary $port output [budget $port output] [lindex [worst_path -to [get_ports $port]] 0]"
+  }
+} else {
+  set nets_of_slices [dict create]
+  foreach slice $slices {
+    foreach pin [get_pins $slice/*] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict lappend nets_of_slices [get_full_name $net] [get_full_name $pin]
+      }
+    }
+  }
+  set throughs {}
+  foreach port $data_inputs {
+    foreach net [traced_nets [get_nets -of_objects [get_ports $port]] input] {
+      foreach pin [expr {[dict exists $nets_of_slices $net] ? [dict get $nets_of_slices $net] : {}}] {
+        if {[get_property [get_pins $pin] direction] eq "input"} {
+          lappend throughs [list $port $pin input]
+        }
+      }
+    }
+  }
+  foreach port [lmap port [all_outputs] {get_full_name $port}] {
+    foreach net [traced_nets [get_nets -of_objects [get_ports $port]] output] {
+      foreach pin [expr {[dict exists $nets_of_slices $net] ? [dict get $nets_of_slices $net] : {}}] {
+        if {[get_property [get_pins $pin] direction] eq "output"} {
+          lappend throughs [list $port $pin output]
+        }
+      }
+    }
+  }
+  if {[llength $throughs] == 0} {
+    puts "port $check: no top port reaches a slice pin through buffers alone on the $side side"
+    exit 1
+  }
+
+  # In the top alone an input pin ends at the view's own check. In flat the
+  # slice pin has no arrival of its own, so its side is read at the slice's
+  # nearest cell pin on the path, and the boundary net counts as top wire.
+  foreach through [lsort -dictionary -index 0 [lsort -dictionary -index 1 $throughs]] {
+    lassign $through port pin direction
+    set slice [lindex [split $pin /] 0]
+    if {$direction eq "input"} {
+      set query [list -from [get_ports $port] [expr {$side eq "top" ? "-to" : "-through"}] [get_pins $pin]]
+    } else {
+      set query [list -through [get_pins $pin] -to [get_ports $port]]
+    }
+    set line "through $port $pin $direction [budget $port $direction]"
+    set ends [find_timing_paths -path_delay $delay {*}$query -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      lappend passing "$line none"
+      continue
+    }
+    set end [lindex $ends 0]
+    set points [get_property $end points]
+    set port_point [lindex $points [expr {$direction eq "input" ? 0 : "end"}]]
+    if {[get_full_name [get_property $port_point pin]] ne $port} {
+      puts "port $check: the path of $port and $pin does not start or end at $port"
+      exit 1
+    }
+    set port_arrival [get_property $port_point arrival]
+    set pin_arrival [first_point $points $slice $direction]
+    if {![string is double -strict $port_arrival] || ![string is double -strict $pin_arrival]} {
+      puts "port $check: no arrival at $port or inside $slice on the path of $pin"
+      exit 1
+    }
+    set unit [sta::time_sta_ui 1e-12]
+    lappend passing [format "%s %.1f %.1f %.1f" $line [expr {[$end slack] * 1e12}] \
+      [expr {$port_arrival / $unit}] [expr {$pin_arrival / $unit}]]
+  }
+}
+
+# ports
+# A clock port starts no data path, so it is listed without a query. Hold is
+# read at the inputs only, setup at the outputs too.
+set ports [lmap port [all_inputs] {get_full_name $port}]
+if {$check eq "setup"} {
+  lappend ports {*}[lmap port [all_outputs] {get_full_name $port}]
+}
+foreach port [lsort -dictionary -unique $ports] {
+  if {[lsearch -exact $data_inputs $port] >= 0} {
+    puts $reading "port $port [worst_path -from [get_ports $port]]"
+  } elseif {[get_property [get_ports $port] direction] eq "output"} {
+    puts $reading "port $port [worst_path -to [get_ports $port]]"
   } else {
-    puts $reading "port $port [worst_hold -from [get_ports $port]]"
+    puts $reading "port $port clock"
   }
 }
 
@@ -154,11 +340,15 @@ foreach slice $slices {
   foreach pin [lsort -dictionary [lmap pin [get_pins $slice/*] {get_full_name $pin}]] {
     set direction [get_property [get_pins $pin] direction]
     if {$side eq "top" && $direction eq "input"} {
-      puts $reading "pin $pin $direction [worst_hold -to [get_pins $pin]]"
+      puts $reading "pin $pin $direction [worst_path -to [get_pins $pin]]"
     } else {
-      puts $reading "pin $pin $direction [worst_hold -through [get_pins $pin]]"
+      puts $reading "pin $pin $direction [worst_path -through [get_pins $pin]]"
     }
   }
+}
+
+foreach line $passing {
+  puts $reading $line
 }
 
 # register to register, by level
@@ -182,9 +372,9 @@ foreach cell $cells {
 }
 foreach level [lsort -dictionary [dict keys $levels]] {
   set own [dict values [dict get $levels $level]]
-  puts $reading "registers $level [worst_hold -from $own -to $own]"
+  puts $reading "registers $level [worst_path -from $own -to $own]"
 }
 
 puts $reading end
 close $reading
-puts "port hold: $side side of $mode at $corner written to $reading_file"
+puts "port $check: $side side of $mode at $corner written to $reading_file"
