@@ -10,12 +10,12 @@ CHECK_SLICE ?= build/obe_slice/final
 FLAT_LIMITS ?= signoff/aboyne_obe.limits.toml
 FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(FLAT_OUT)/$(mode)_$(corner).txt))
 
-.PHONY: checks-layout checks-layout-bad check-flat-timing check-clock-flat check-slvt check-utilization \
+.PHONY: checks-layout checks-layout-bad check-flat-timing check-flat-excerpt check-flat-excerpt-bad check-clock-flat check-slvt check-utilization \
 	check-ir-split check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
 	check-wires-over-slices check-wires-over-slices-bad check-model-exceptions check-model-exceptions-bad
 
-checks-layout: check-flat-timing check-clock-flat check-slvt check-utilization check-ir-split check-wires-over-slices \
-	check-model-exceptions
+checks-layout: check-flat-timing check-flat-excerpt check-clock-flat check-slvt check-utilization check-ir-split \
+	check-wires-over-slices check-model-exceptions
 
 # flat timing sessions, one for each mode and corner
 $(FLAT_OUT)/aboyne_obe.spef: $(CHECK_TOP)/aboyne_obe.odb checks/extract.tcl
@@ -48,6 +48,12 @@ $(FLAT_OUT)/clock_%.txt: $(FLAT_OUT)/func_%.txt
 
 check-flat-timing: $(FLAT_SESSIONS)
 	@set -o pipefail; python3 checks/flat_results.py timing $^ | tee $(CHECKS_OUT)/flat_timing.txt
+
+# the worst flat path of each check and mode, in a few figures
+FLAT_REVISION ?= base
+check-flat-excerpt: $(FLAT_SESSIONS)
+	@set -o pipefail; python3 checks/flat_excerpt.py --revision $(FLAT_REVISION) \
+		$(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_OUT)/$(mode)_$(corner)_paths.rpt)) | tee $(CHECKS_OUT)/flat_excerpt.txt
 
 check-clock-flat: $(FLAT_OUT)/clock_SS.txt $(FLAT_OUT)/clock_FF.txt
 	@set -o pipefail; python3 checks/flat_results.py clock $^ | tee $(CHECKS_OUT)/clock_flat.txt
@@ -99,7 +105,7 @@ check-ir-split:
 		| tee $(CHECKS_OUT)/ir_split.txt
 
 # Each check must fail on its bad case, and for the reason that the case was made for.
-checks-layout-bad: check-flat-timing-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
+checks-layout-bad: check-flat-timing-bad check-flat-excerpt-bad check-clock-flat-bad check-slvt-bad check-utilization-bad check-ir-split-bad \
 	check-wires-over-slices-bad check-model-exceptions-bad
 	@echo "every layout check fails on its bad case as it should"
 
@@ -114,6 +120,13 @@ check-flat-timing-bad: $(FLAT_OUT)/aboyne_obe.spef $(FLAT_OUT)/obe_slice.spef
 	python3 checks/flat_results.py timing $(BAD_OUT)/func_SS.txt > $(BAD_OUT)/flat_timing.txt; test $$? -ne 0
 	grep -q "^FAIL flat timing: .*setup -[0-9.]* ps inside a slice" $(BAD_OUT)/flat_timing.txt
 	@tail -1 $(BAD_OUT)/flat_timing.txt
+
+# a path whose slack line is cut off
+check-flat-excerpt-bad:
+	@mkdir -p $(BAD_OUT)
+	python3 checks/flat_excerpt.py tests/cases/flat_paths_cut.rpt > $(BAD_OUT)/flat_excerpt.txt; test $$? -ne 0
+	grep -q "^FAIL flat excerpt: tests/cases/flat_paths_cut.rpt:1: no slack in the path" $(BAD_OUT)/flat_excerpt.txt
+	@tail -1 $(BAD_OUT)/flat_excerpt.txt
 
 check-clock-flat-bad:
 	@mkdir -p $(BAD_OUT)
@@ -186,21 +199,28 @@ $(PORT_HOLD_OUT)/obe_slice.spef: $(PORT_HOLD_OUT)/obe_slice.sha256
 	CHECK_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SPEF=$@ $(CHECK_RUN) checks/extract.tcl \
 		> $(PORT_HOLD_OUT)/extract_obe_slice.log 2>&1 || { tail -3 $(PORT_HOLD_OUT)/extract_obe_slice.log; exit 1; }
 
-$(PORT_HOLD_OUT)/readings.sha256: FORCE
-	$(call stamp,$@,$(CHECK_TOP)/aboyne_obe.v $(CHECK_SLICE)/obe_slice.v $(PORT_HOLD_VIEWS)/obe_slice.lef \
-		$(PORT_HOLD_VIEWS)/obe_slice_$(PORT_HOLD_CORNER).lib checks/port_hold.tcl flow/common/platform.tcl \
-		constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc constraints/obe_slice_func.sdc \
-		constraints/obe_slice_shift.sdc,$(PORT_HOLD_CORNER))
+# inputs of the readings at one corner
+port_reading_inputs = $(CHECK_TOP)/aboyne_obe.v $(CHECK_SLICE)/obe_slice.v $(PORT_HOLD_VIEWS)/obe_slice.lef \
+	$(PORT_HOLD_VIEWS)/obe_slice_$(1).lib checks/port_hold.tcl flow/common/platform.tcl \
+	constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc constraints/obe_slice_func.sdc \
+	constraints/obe_slice_shift.sdc
 
-# one session for each side and mode
-$(PORT_HOLD_OUT)/readings/%.txt: $(PORT_HOLD_OUT)/readings.sha256 $(PORT_HOLD_OUT)/aboyne_obe.spef $(PORT_HOLD_OUT)/obe_slice.spef
+# one session for each side and mode, at a corner and path delay
+define port_session
 	@mkdir -p $(@D)
-	CHECK_SIDE=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_CORNER=$(PORT_HOLD_CORNER) \
+	CHECK_SIDE=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_CORNER=$(1) CHECK_DELAY=$(2) \
 	CHECK_TOP_DB=$(CHECK_TOP)/aboyne_obe.odb CHECK_TOP_NETLIST=$(CHECK_TOP)/aboyne_obe.v \
 	CHECK_SLICE_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SLICE_NETLIST=$(CHECK_SLICE)/obe_slice.v \
 	CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) CHECK_TOP_SPEF=$(PORT_HOLD_OUT)/aboyne_obe.spef \
 	CHECK_SLICE_SPEF=$(PORT_HOLD_OUT)/obe_slice.spef CHECK_READING=$@ \
 		$(CHECK_RUN) checks/port_hold.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
+endef
+
+$(PORT_HOLD_OUT)/readings.sha256: FORCE
+	$(call stamp,$@,$(call port_reading_inputs,$(PORT_HOLD_CORNER)),$(PORT_HOLD_CORNER))
+
+$(PORT_HOLD_OUT)/readings/%.txt: $(PORT_HOLD_OUT)/readings.sha256 $(PORT_HOLD_OUT)/aboyne_obe.spef $(PORT_HOLD_OUT)/obe_slice.spef
+	$(call port_session,$(PORT_HOLD_CORNER),min)
 
 check-port-hold: $(PORT_HOLD_READINGS)
 	@for mode in func shift; do \
@@ -219,6 +239,52 @@ check-port-hold-bad:
 	grep -q "^FAIL port hold: tests/cases/port_hold_flat_unparsed.txt:11: unparsed slack '88.1ps'" \
 		$(PORT_HOLD_OUT)/bad/port_hold_unparsed.txt
 	@tail -1 $(PORT_HOLD_OUT)/bad/port_hold_missing.txt; tail -1 $(PORT_HOLD_OUT)/bad/port_hold_unparsed.txt
+
+# Setup at each top port and slice pin at one corner, on the parasitics of the
+# hold check, with the pass-through ports from the top to the slices
+PORT_SETUP_OUT = $(CHECKS_OUT)/port_setup
+PORT_SETUP_CORNER ?= SS
+PORT_SETUP_READINGS = $(foreach mode,func shift,$(foreach side,top flat slice,$(PORT_SETUP_OUT)/readings/$(side)_$(mode).txt))
+
+.PHONY: check-port-setup check-port-setup-bad
+.NOTPARALLEL: check-port-setup
+
+$(PORT_SETUP_OUT)/readings.sha256: FORCE
+	$(call stamp,$@,$(call port_reading_inputs,$(PORT_SETUP_CORNER)),$(PORT_SETUP_CORNER) max)
+
+$(PORT_SETUP_OUT)/readings/%.txt: $(PORT_SETUP_OUT)/readings.sha256 $(PORT_HOLD_OUT)/aboyne_obe.spef \
+		$(PORT_HOLD_OUT)/obe_slice.spef
+	$(call port_session,$(PORT_SETUP_CORNER),max)
+
+check-port-setup: $(PORT_SETUP_READINGS)
+	@for mode in func shift; do \
+		python3 checks/port_hold.py --check setup $(PORT_SETUP_OUT)/readings/{top,flat,slice}_$$mode.txt \
+			--out $(PORT_SETUP_OUT)/port_setup_$${mode}_$(PORT_SETUP_CORNER).txt || exit 1; echo; done
+
+# Small readings that pass as they stand, then a flat reading that lacks one
+# pass-through port, one with an arrival that has its unit, and a hold reading
+# where setup is asked for
+PORT_SETUP_CASE = python3 checks/port_hold.py --check setup tests/cases/port_setup_top.txt
+
+check-port-setup-bad:
+	@mkdir -p $(PORT_SETUP_OUT)/bad
+	$(PORT_SETUP_CASE) tests/cases/port_setup_flat.txt tests/cases/port_setup_slice.txt \
+		> $(PORT_SETUP_OUT)/bad/port_setup_small.txt
+	$(PORT_SETUP_CASE) tests/cases/port_setup_flat_untraced.txt tests/cases/port_setup_slice.txt \
+		> $(PORT_SETUP_OUT)/bad/port_setup_untraced.txt; test $$? -ne 0
+	grep -q "^FAIL port setup: 1 pass-through port can't be compared: scan_out\[10\] > u_slice2/scan_out\[2\] is traced in \
+the top alone and not in flat" \
+		$(PORT_SETUP_OUT)/bad/port_setup_untraced.txt
+	$(PORT_SETUP_CASE) tests/cases/port_setup_flat_unparsed.txt tests/cases/port_setup_slice.txt \
+		> $(PORT_SETUP_OUT)/bad/port_setup_unparsed.txt; test $$? -ne 0
+	grep -q "^FAIL port setup: tests/cases/port_setup_flat_unparsed.txt:23: unparsed arrival '880.1ps'" \
+		$(PORT_SETUP_OUT)/bad/port_setup_unparsed.txt
+	$(PORT_SETUP_CASE) tests/cases/port_hold_flat_missing.txt tests/cases/port_setup_slice.txt \
+		> $(PORT_SETUP_OUT)/bad/port_setup_hold_reading.txt; test $$? -ne 0
+	grep -q "^FAIL port setup: tests/cases/port_hold_flat_missing.txt: a hold reading, where a setup reading was expected" \
+		$(PORT_SETUP_OUT)/bad/port_setup_hold_reading.txt
+	@tail -1 $(PORT_SETUP_OUT)/bad/port_setup_untraced.txt; tail -1 $(PORT_SETUP_OUT)/bad/port_setup_unparsed.txt; \
+		tail -1 $(PORT_SETUP_OUT)/bad/port_setup_hold_reading.txt
 
 # Placed cells of each routed level by origin, threshold voltage and leakage.
 # The sessions take a second or two, so they run every time, whichever build
