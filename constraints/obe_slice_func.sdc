@@ -29,3 +29,8 @@ set_input_delay {*}$outside -max 400 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 30 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The chain ends leave through the top's ports, whose budget of 470 ps comes
+# after the top's wire and buffers (52 ps on the release 1.2.1 top) and counts
+# from the mean arrival over every register, about 28 ps before the slice's own.
+set_output_delay {*}$outside -max 550 [get_ports scan_out*]

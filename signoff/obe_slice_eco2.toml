@@ -45,6 +45,15 @@ output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The scan chain ends pass straight to top ports: the top's 470 ps budget,
+# the top's wire and buffers, and the earlier reference of the whole block
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -18,13 +18,19 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# Hold is repaired with 12 ps to spare. Sign-off at FF read the worst hold
-# 1.1 ps below the global route step in release 1.0.1 (16.0 to 14.9 ps),
-# 4.3 ps below it on a layout with RVT (5.3 to 1.0 ps), and 10.8 ps below it
-# on the layout with spares, at a scan hop in the register port that the
-# detailed router lengthened (5.1 to -5.7 ps). Ports where flat timing reads
-# hold worse than the top alone get that difference below.
-set hold_margin 12
+# Hold is repaired with 5 ps to spare up to global routing. Sign-off at FF
+# read the worst hold 1.1 ps below the global route step in release 1.0.1
+# (16.0 to 14.9 ps) and 4.3 ps below it on a layout with RVT (5.3 to 1.0 ps).
+# Ports where flat timing reads hold worse than the top alone get that
+# difference below.
+set hold_margin 5
+
+# The detailed router can still lengthen a short path: in release 1.2 it took
+# a register-port scan hop from 5.1 ps at global route to -5.7 ps at sign-off.
+# So hold is repaired once more on the routed, extracted wires. On the
+# release 1.2 top this stage read the worst hold at 10.9 ps where sign-off
+# read 9.1 ps, so 4 ps here leaves sign-off about 2 ps.
+set routed_hold_margin 4
 
 # The RVT delay cells pad a short path with one cell where BUFx2 takes two or
 # three. The platform's don't-use patterns bar them (*xp*) from every other repair.
@@ -48,11 +54,20 @@ set layout_sdc_drop [list "*set_case_analysis*$scan_enable*" "*set_false_path -h
 # of them 16.7 to 16.9 ps worse than the top alone (feed_tvalid -2.5 ps flat),
 # and 2.1 ps allow for the next layout. The register port's inputs read the
 # same in both (make check-port-hold).
+# The scan outputs 0 to 15 pass each slice's chain end straight to a top
+# port, and take 70 ps more setup in the layout steps. Flat timing takes
+# their budget from a register nearest the mean over the slices' registers
+# too, and in release 1.2 it read them up to 19.6 ps worse than the top alone
+# (make check-port-setup); the ECO revisions lost 18.8 and 21.8 ps more on
+# scan_out[10] where that register sat in another slice and shared less of
+# the tree. The top alone then left a 114 um wire on scan_out[10] unbuffered,
+# 213 ps from the slice's pin to the port. The rest allows for the next layout.
 set layout_sdc_lines [list "set_false_path -from \[get_ports $scan_enable\]" \
   {set_input_delay {*}$core -min 0 [get_ports rst_n]} \
   {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]} \
   {set_input_delay {*}$core -min -19 [get_ports {feed_tvalid feed_tdata[*] trig_ready}]} \
-  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -19 [get_ports [format {scan_in[%d]} $chain]]}}]
+  {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -19 [get_ports [format {scan_in[%d]} $chain]]}} \
+  {for {set chain 0} {$chain < 16} {incr chain} {set_output_delay {*}$core -max 540 [get_ports [format {scan_out[%d]} $chain]]}}]
 
 # routing
 set slice_cover_layer M6

@@ -325,6 +325,21 @@ proc nearest_order {flops x y} {
   return $order
 }
 
+# the flop nearest a point
+proc nearest_flop {flops x y} {
+  set best ""
+  set best_distance inf
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Restitch the chains of one clock once the tree stands, so that the flops of
 # each clock leaf follow each other. A hop within a leaf meets hold with the
 # flop's own clock to output, while a hop across leaves sees the skew and the
@@ -407,14 +422,39 @@ proc scan_restitch_by_leaf {clock chains in_port out_port last_avoid} {
       lassign [[lindex $members end] getLocation] x y
     }
 
-    # The last leaf ends on its flop nearest the scan output, so that the
-    # chain leaves the block by a short wire.
+    lappend orders $order
+  }
+
+  # Each chain ends on the flop nearest its scan output, whichever chain
+  # held it, so that the port path starts beside the port. A flop taken from
+  # another chain is replaced there by this chain's flop nearest to it, which
+  # keeps the lengths.
+  set tails {}
+  foreach chain $chains {
     set pin [[lindex [[[ord::get_db_block] findBTerm ${out_port}\[$chain\]] getBPins] 0] getBBox]
     set out_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set out_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set tail [lindex [nearest_order $members $out_x $out_y] 0]
-    set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
-    lappend orders $order
+    set free [lmap inst $flops {expr {$inst in $tails || [matches_any [$inst getName] $last_avoid] ? [continue] : $inst}}]
+    set tail [nearest_flop $free $out_x $out_y]
+    set here [lsearch $chains $chain]
+    set order [lindex $orders $here]
+    if {$tail ni $order} {
+      foreach other $chains index [lsearch -all $chains *] {
+        set position [lsearch -exact [lindex $orders $index] $tail]
+        if {$position >= 0} {
+          break
+        }
+      }
+      lassign [$tail getLocation] x y
+      set own [lmap inst $order {expr {$inst in $tails ? [continue] : $inst}}]
+      set swap [nearest_flop $own $x $y]
+      lset orders $index [lreplace [lindex $orders $index] $position $position $swap]
+      set order [lsearch -all -inline -not -exact $order $swap]
+    } else {
+      set order [lsearch -all -inline -not -exact $order $tail]
+    }
+    lset orders $here [concat $order [list $tail]]
+    lappend tails $tail
   }
 
   # Every SI comes off its net.
