@@ -8,7 +8,7 @@ source flow/common/report.tcl
 source flow/common/hooks.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/route/aboyne_obe.odb
+read_db $build_dir/holdfix/aboyne_obe.odb
 file mkdir $build_dir/final
 
 # A gap takes a filler of its neighbours' implant, and the taps are RVT, so

@@ -59,8 +59,11 @@ foreach {clock chains} $scan_chain_clocks {
 spares_hold 1
 
 # repair
+# Setup repair aims at the recovery margin. From below that margin the
+# recovery is taken back whole (release 1.2: 25.0 ps against 30 ps), and the
+# global route step then moved 2,447 cells to another threshold.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $recover_margin_placed
 
 # Slack beyond the recovery margin goes to leakage before hold is repaired,
 # so that short paths are first padded by slower RVT cells, not by buffers.

@@ -310,6 +310,25 @@ foreach net [$block getNets] {
     lappend base_nets $net
   }
 }
+# base cells that repair shifted, back where they stood
+proc put_back {places_before added_names} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name] || [lsearch -exact $added_names $name] >= 0} {
+      continue
+    }
+    lassign [dict get $places_before $name] x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      puts "eco: base cell $name put back from [list {*}[$inst getLocation] [$inst getOrient]] to [list $x $y $orient]"
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  return $restored
+}
+
 set added_names [lmap inst $added {$inst getName}]
 set names_before [dict create]
 set places_before [dict create]
@@ -340,19 +359,7 @@ foreach inst [$block getInsts] {
 }
 hold_again $held_cells
 # Repair may shift a base cell by a site to make room, and each goes back.
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places_before $name] || [lsearch -exact $added_names $name] >= 0} {
-    continue
-  }
-  lassign [dict get $places_before $name] x y orient
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    incr restored
-  }
-}
+set restored [put_back $places_before $added_names]
 puts "eco: $resized base cells took another master in repair, $restored were put back where they stood"
 if {$resized > 0} {
   error "eco: repair changed $resized base cells, which must stay as they are"
@@ -384,6 +391,8 @@ foreach inst [$block getInsts] {
   }
 }
 hold_again $held_cells
+set restored [put_back $places_before $added_names]
+puts "eco: $restored base cells put back after the SLVT round"
 puts "eco after SLVT twins: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 set added {}
 foreach name $added_names {
@@ -419,7 +428,7 @@ foreach inst $locked {
   set name [$inst getName]
   if {[dict exists $places_before $name]
       && [list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places_before $name]} {
-    error "eco: base cell $name moved in legalization"
+    error "eco: base cell $name moved in legalization, from [dict get $places_before $name] to [list {*}[$inst getLocation] [$inst getOrient]]"
   }
 }
 

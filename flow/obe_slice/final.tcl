@@ -8,7 +8,13 @@ source flow/common/report.tcl
 source flow/common/hooks.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/route/obe_slice.odb
+# The base takes the routed slice after leakage recovery, an ECO its own
+# routed database.
+set final_from recover
+if {[info exists ::env(SLICE_FINAL_FROM)]} {
+  set final_from $::env(SLICE_FINAL_FROM)
+}
+read_db $build_dir/$final_from/obe_slice.odb
 file mkdir $build_dir/final
 
 # A gap takes a filler of its neighbours' implant, and the taps are RVT, so

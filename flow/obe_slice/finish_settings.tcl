@@ -27,6 +27,15 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set recover_margin_placed 30
 set recover_margin_routed 10
 
+# Once routed and extracted, SLVT cells whose paths keep 25 ps of setup
+# slack go to LVT. Both ECO revisions are built on this layout with its
+# cells' thresholds held, and each cost up to 18 ps on base paths that this
+# recovery had left at 15 ps (a slew buffer on the trigger FIFO's reserve
+# count into head_class went from 109 to 125 ps beside the second ECO's new
+# wires), so 25 ps leaves them room.
+set recover_margin_extracted 25
+set recover_skip {clkbuf* clkinv* clkload* spare_* ICG*}
+
 # The shift mode gives the inputs no hold budget, against 30 ps in function,
 # and the flops' D inputs keep their hold checks while they shift.
 set shift_sdc_lines {{set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]}}
@@ -41,11 +50,13 @@ set eco_setup_margin 0
 # Setup that the new logic leaves short is taken back by moving base cells
 # on the short paths to SLVT, whose masters have the same outline and pins,
 # so nothing moves and no wire changes. Before routing the wires are
-# estimated, and routing then cost the ECO about 8 ps, so that round aims
-# 15 ps above zero; the round on the routed, extracted wires aims 8 ps above,
-# since the flow's extraction read the ECO's worst path 4.9 ps worse than
-# sign-off did.
-set eco_vt_margin_placed 15
+# estimated, and routing cost the ECO 8 ps in release 1.1 and 13 ps on the
+# release 1.2.1 base, where a macro read path into acc_result[0] then kept
+# 3.1 ps in flat timing and the second ECO took 5.6 ps more. So that round
+# aims 25 ps above zero; the round on the routed, extracted wires aims 8 ps
+# above, since the flow's extraction read the ECO's worst path 4.9 ps worse
+# than sign-off did.
+set eco_vt_margin_placed 25
 set eco_vt_margin_routed 8
 # The changed nets are routed beside the held wires of all others on the
 # layers of the base route.
