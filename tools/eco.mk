@@ -167,7 +167,7 @@ $(ECO_SLICE_LAYOUT)/final/inputs.sum: $(ECO_SLICE_LAYOUT)/route/obe_slice.odb fl
 		$(REPAIR_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(ECO_SLICE_LAYOUT)/final/obe_slice.def: $(ECO_SLICE_LAYOUT)/final/inputs.sum
-	SLICE_BUILD_DIR=$(ECO_SLICE_LAYOUT) $(PNR_RUN) -log $(@D)/run.log flow/obe_slice/final.tcl
+	SLICE_BUILD_DIR=$(ECO_SLICE_LAYOUT) SLICE_FINAL_FROM=route $(PNR_RUN) -log $(@D)/run.log flow/obe_slice/final.tcl
 
 $(ECO_SLICE_LAYOUT)/gds/inputs.sum: $(ECO_SLICE_LAYOUT)/final/obe_slice.def flow/common/merge_gds.py FORCE
 	$(STAMP)

@@ -35,10 +35,10 @@ STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(PNR_VERSION
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE floorplan-slice pdn-slice scan-slice place-slice spares-slice stitch-slice timing-slice \
-	cts-slice groute-slice route-slice final-slice gds-slice views-slice picture-routed-slice \
+	cts-slice groute-slice route-slice recover-slice final-slice gds-slice views-slice picture-routed-slice \
 	abstract-slice check-floorplan-slice check-floorplan-bad check-gate-bad layout-ci-slice picture-slice \
 	floorplan-top pdn-top scan-top place-top spares-top stitch-top timing-top check-floorplan-top picture-top \
-	cts-top groute-top route-top final-top gds-top picture-routed-top views-top handoff
+	cts-top groute-top route-top holdfix-top final-top gds-top picture-routed-top views-top handoff
 FORCE:
 
 # slice stages
@@ -92,7 +92,12 @@ $(SLICE_LAYOUT)/route/inputs.sum: $(SLICE_LAYOUT)/groute/obe_slice.odb flow/obe_
 $(SLICE_LAYOUT)/route/obe_slice.odb: $(SLICE_LAYOUT)/route/inputs.sum
 	$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/obe_slice/route.tcl
 
-$(SLICE_LAYOUT)/final/inputs.sum: $(SLICE_LAYOUT)/route/obe_slice.odb $(SLICE_SDC) flow/obe_slice/final.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+$(SLICE_LAYOUT)/recover/inputs.sum: $(SLICE_LAYOUT)/route/obe_slice.odb $(SLICE_SDC) flow/obe_slice/recover.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) flow/common/vt_recover.tcl $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(SLICE_LAYOUT)/recover/obe_slice.odb: $(SLICE_LAYOUT)/recover/inputs.sum
+	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/recover.tcl
+
+$(SLICE_LAYOUT)/final/inputs.sum: $(SLICE_LAYOUT)/recover/obe_slice.odb $(SLICE_SDC) flow/obe_slice/final.tcl $(SLICE_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(SLICE_LAYOUT)/final/obe_slice.def: $(SLICE_LAYOUT)/final/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/obe_slice/final.tcl
@@ -115,6 +120,7 @@ $(SLICE_LAYOUT)/views/obe_slice.lef: $(SLICE_LAYOUT)/views/obe_slice_SS.lib
 cts-slice: $(SLICE_LAYOUT)/cts/obe_slice.odb
 groute-slice: $(SLICE_LAYOUT)/groute/obe_slice.odb
 route-slice: $(SLICE_LAYOUT)/route/obe_slice.odb
+recover-slice: $(SLICE_LAYOUT)/recover/obe_slice.odb
 final-slice: $(SLICE_LAYOUT)/final/obe_slice.def
 gds-slice: $(SLICE_LAYOUT)/final/obe_slice.gds
 views-slice: $(SLICE_ROUTED_VIEWS)
@@ -237,7 +243,12 @@ $(TOP_LAYOUT)/route/inputs.sum: $(TOP_LAYOUT)/groute/aboyne_obe.odb flow/aboyne_
 $(TOP_LAYOUT)/route/aboyne_obe.odb: $(TOP_LAYOUT)/route/inputs.sum
 	$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/aboyne_obe/route.tcl
 
-$(TOP_LAYOUT)/final/inputs.sum: $(TOP_LAYOUT)/route/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/final.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+$(TOP_LAYOUT)/holdfix/inputs.sum: $(TOP_LAYOUT)/route/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/holdfix.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
+	$(STAMP)
+$(TOP_LAYOUT)/holdfix/aboyne_obe.odb: $(TOP_LAYOUT)/holdfix/inputs.sum
+	$(PNR_ROUTE_RUN) -log $(@D)/run.log flow/aboyne_obe/holdfix.tcl
+
+$(TOP_LAYOUT)/final/inputs.sum: $(TOP_LAYOUT)/holdfix/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/final.tcl $(TOP_FINISH_SETTINGS) $(REPAIR_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/final/aboyne_obe.def: $(TOP_LAYOUT)/final/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/final.tcl
@@ -292,6 +303,7 @@ check-handoff-bad: $(SLICE_LAYOUT)/final/obe_slice.gds $(SLICE_ROUTED_VIEWS)
 cts-top: $(TOP_LAYOUT)/cts/aboyne_obe.odb
 groute-top: $(TOP_LAYOUT)/groute/aboyne_obe.odb
 route-top: $(TOP_LAYOUT)/route/aboyne_obe.odb
+holdfix-top: $(TOP_LAYOUT)/holdfix/aboyne_obe.odb
 final-top: $(TOP_LAYOUT)/final/aboyne_obe.def
 gds-top: $(TOP_LAYOUT)/final/aboyne_obe.gds
 
