@@ -51,7 +51,7 @@ check: equiv-slice equiv-top
 
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function-top ci-function-slice ci-function-eco2 ci-flow ci-sims synth-top early
+CI_STEPS = ci-function-top ci-function-slice ci-function-eco2 check-clear-asserts-eco2-bad ci-flow ci-sims synth-top early
 
 .PHONY: ci ci-function-top ci-function-slice ci-function-eco2 ci-sims
 ci:
@@ -93,8 +93,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff_full/logs
 SIGNOFF_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop check-clamp-reserve \
-	check-cell-origin check-port-hold \
-	checks-layout-bad checks-sim-bad check-clamp-reserve-bad check-flow-asserts-bad check-cell-origin-bad check-port-hold-bad
+	check-cell-origin check-port-hold check-port-setup \
+	checks-layout-bad checks-sim-bad check-clamp-reserve-bad check-flow-asserts-bad check-cell-origin-bad check-port-hold-bad \
+	check-port-setup-bad
 
 # $(call signoff_lane,LEVELS,LANE) runs the levels in turn and writes a line
 # for each to the lane's tally
@@ -235,10 +236,10 @@ $(ECO_TOP_LAYOUT)/final/aboyne_obe.def $(ECO_TOP_LAYOUT)/final/aboyne_obe.odb $(
 # ECO revision: both levels' whole runs, then the own checks on its layouts.
 # The slice's chains are held to the record of the ECO stage, which joins
 # the new flops to them.
-ECO_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco check-flow-asserts-eco \
+ECO_CHECKS = checks-layout check-port-setup check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco check-flow-asserts-eco \
 	check-top-frozen check-top-frozen-bad check-handoff-bad
 ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_obe_eco/final \
-	CHECKS_OUT=build/checks_eco FLAT_OUT=build/checks_eco/flat CHECK_SLICE_LEF=build/obe_slice_eco/views/obe_slice.lef \
+	CHECKS_OUT=build/checks_eco FLAT_OUT=build/checks_eco/flat FLAT_REVISION=eco CHECK_SLICE_LEF=build/obe_slice_eco/views/obe_slice.lef \
 	CHECK_TOP_REPORT=build/signoff_full/aboyne_obe_eco/report.json CHECK_SLICE_REPORT=build/signoff_full/obe_slice_eco/report.json \
 	SCAN_SLICE_NETLIST=build/obe_slice_eco/final/obe_slice.v SCAN_TOP_NETLIST=build/aboyne_obe_eco/final/aboyne_obe.v \
 	SLICE_STITCH_LOG=build/obe_slice_eco/route/run.log TOP_STITCH_LOG=build/aboyne_obe/cts/run.log SIMS_DIR=build/sims_eco \
@@ -247,10 +248,11 @@ ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_ob
 # Second ECO revision: both levels' whole runs, then the own checks on its
 # layouts. Its chains are the first ECO's, and its spare patch is proved
 # before routing, with the finder's and the proof's bad cases.
-ECO2_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop-netlist equiv-slice-eco2 \
-	check-top-frozen-eco2 find-slice-eco2-bad equiv-spare-eco2 equiv-spare-eco2-bad check-def-splice-bad
+ECO2_CHECKS = checks-layout check-port-setup check-scan-slice check-scan-top check-xprop-netlist equiv-slice-eco2 \
+	check-top-frozen-eco2 find-slice-eco2-bad equiv-spare-eco2 equiv-spare-eco2-bad check-def-splice-bad \
+	check-clear-asserts-eco2-bad
 ECO2_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco2/final CHECK_TOP=build/aboyne_obe_eco2/final \
-	CHECKS_OUT=build/checks_eco2 FLAT_OUT=build/checks_eco2/flat CHECK_SLICE_LEF=build/obe_slice_eco2/views/obe_slice.lef \
+	CHECKS_OUT=build/checks_eco2 FLAT_OUT=build/checks_eco2/flat FLAT_REVISION=eco2 CHECK_SLICE_LEF=build/obe_slice_eco2/views/obe_slice.lef \
 	CHECK_TOP_REPORT=build/signoff_full/aboyne_obe_eco2/report.json CHECK_SLICE_REPORT=build/signoff_full/obe_slice_eco2/report.json \
 	SCAN_SLICE_NETLIST=build/obe_slice_eco2/final/obe_slice.v SCAN_TOP_NETLIST=build/aboyne_obe_eco2/final/aboyne_obe.v \
 	SLICE_STITCH_LOG=build/obe_slice_eco/route/run.log TOP_STITCH_LOG=build/aboyne_obe/cts/run.log SIMS_DIR=build/sims_eco2
