@@ -581,3 +581,43 @@ unchanged in release 1.1.
      - bench tests ``registers``, ``workload``, ``reset_core``,
        ``reset_reg``, ``reset_both`` of the second revision; mutants and
        coverage on its copy
+   * - R1
+     - A slice's scan chain end passes straight to a top port. The slice
+       budgeted it at 400 ps outside, the top at 470 ps after its own wire,
+       and flat timing counts the top's budget from a reference register in
+       a slice. The slice alone and the top alone passed while flat timing
+       missed by 10.8 and 13.8 ps in the ECO revisions.
+     - major
+     - The slice budgets its scan outputs at 550 ps in its constraints and
+       sign-off configuration. The top's layout steps time scan outputs 0
+       to 15 with 70 ps more, so the top buffers the wire to the port. Each
+       chain ends on the flop nearest its scan output.
+     - ``make check-port-setup`` (pass-through table), ``make
+       check-flat-timing`` and ``make check-flat-excerpt`` of each revision
+   * - R2
+     - The top's hold margin was raised to 12 ps for every endpoint because
+       the detailed router lengthened one register-port scan hop.
+     - minor
+     - The margin is 5 ps again, and a stage after detailed routing repairs
+       hold on the extracted wires with 4 ps and routes only the new
+       buffers' nets.
+     - ``holdfix-top`` stage summary, sign-off's hold slack at FF of the top
+   * - R3
+     - The slice's SLVT share grew from 6.5% to 9.8% between releases 1.1
+       and 1.2 while sign-off read 36.9 ps of setup slack.
+     - minor
+     - The tree stage's setup repair aims at the recovery margin, so its
+       leakage recovery is no longer taken back. A recovery stage on the
+       routed, extracted slice moves SLVT cells to LVT where 15 ps of setup
+       slack remains.
+     - ``recover-slice`` stage summary, ``make check-cell-origin``
+   * - R4
+     - The second revision's bench could not tell a clear that wins over a
+       set in the same core cycle from one that loses, so the set-wins rule
+       rested on the model and the proofs.
+     - major
+     - A checker on the flag's next state is bound into each slice's
+       registers in the project's build of the bench, and sweeps put a
+       clamping execute in the cycle before, in and after the clear's cycle.
+       Each case must be hit in every slice.
+     - ``make check-clear-asserts-eco2`` and its bad case (in CI)
