@@ -186,6 +186,8 @@ picture-slice: $(SLICE_LAYOUT)/stitch/obe_slice.odb
 		$(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 # top stages
+# Every stage before the tree reads the slice's placed views, whose timing
+# steers placement and repair, so each counts them among its inputs.
 $(TOP_LAYOUT)/floorplan/inputs.sum: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEWS) flow/aboyne_obe/floorplan.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/floorplan/aboyne_obe.odb: $(TOP_LAYOUT)/floorplan/inputs.sum
@@ -201,22 +203,22 @@ $(TOP_LAYOUT)/scan_swap/inputs.sum: $(TOP_LAYOUT)/pdn/aboyne_obe.odb flow/aboyne
 $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb: $(TOP_LAYOUT)/scan_swap/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_swap.tcl
 
-$(TOP_LAYOUT)/place/inputs.sum: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/place.tcl $(TOP_SETTINGS) $(HOOKS_TCL) FORCE
+$(TOP_LAYOUT)/place/inputs.sum: $(TOP_LAYOUT)/scan_swap/aboyne_obe.odb $(TOP_SDC) $(SLICE_VIEWS) flow/aboyne_obe/place.tcl $(TOP_SETTINGS) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/place/aboyne_obe.odb: $(TOP_LAYOUT)/place/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/place.tcl
 
-$(TOP_LAYOUT)/spares/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb flow/aboyne_obe/spares.tcl $(TOP_SETTINGS) $(SPARES_TCL) FORCE
+$(TOP_LAYOUT)/spares/inputs.sum: $(TOP_LAYOUT)/place/aboyne_obe.odb $(SLICE_VIEWS) flow/aboyne_obe/spares.tcl $(TOP_SETTINGS) $(SPARES_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/spares/aboyne_obe.odb: $(TOP_LAYOUT)/spares/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/spares.tcl
 
-$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/spares/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
+$(TOP_LAYOUT)/stitch/inputs.sum: $(TOP_LAYOUT)/spares/aboyne_obe.odb $(TOP_SDC) $(SLICE_VIEWS) flow/aboyne_obe/scan_stitch.tcl flow/aboyne_obe/pins.tcl $(TOP_SETTINGS) $(SCAN_TCL) $(HOOKS_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/stitch/aboyne_obe.odb: $(TOP_LAYOUT)/stitch/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/scan_stitch.tcl
 
-$(TOP_LAYOUT)/timing/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(TOP_SDC) flow/aboyne_obe/timing.tcl $(TOP_SETTINGS) $(REPORT_TCL) FORCE
+$(TOP_LAYOUT)/timing/inputs.sum: $(TOP_LAYOUT)/stitch/aboyne_obe.odb $(TOP_SDC) $(SLICE_VIEWS) flow/aboyne_obe/timing.tcl $(TOP_SETTINGS) $(REPORT_TCL) FORCE
 	$(STAMP)
 $(TOP_LAYOUT)/timing/summary.txt: $(TOP_LAYOUT)/timing/inputs.sum
 	$(PNR_RUN) -log $(@D)/run.log flow/aboyne_obe/timing.tcl
