@@ -119,9 +119,19 @@ flops, none left plain). The slice has no synchronizer. After global placement
 the flops are cut into four stripes of equal count from west to east, one for
 each chain. Inside a stripe the chain runs north through the west half and
 back south through the east half, so that both ends lie near the scan ports on
-the south edge. The chains hold 2,172 and 2,173 flops, all on ``clk``. Each
+the south edge. The chains hold 2,172 and 2,173 flops, all on ``clk``. Once
+the clock tree stands, the chains are stitched again leaf by leaf, and each
+chain ends on the flop nearest its own ``scan_out`` pin, whichever stripe
+holds it. A flop taken from another chain is replaced there by this chain's
+flop nearest to it, so the lengths stay as they were (2,145 to 2,167). Each
 ``scan_out`` is driven by a buffer at its chain's last flop, and ``scan_en``
 reaches every scan flop and clock gate through its own buffer tree.
+
+The chain ends pass straight to top ports, so the slice budgets them at
+550 ps outside in the functional mode, where every other output has 400 ps.
+The top's budget of 470 ps comes after the top's wire and buffers (52 ps on
+the release 1.2.1 top) and counts from the mean clock arrival over every
+register of the block, about 28 ps before the slice's own mean.
 
 Top level
 ---------
@@ -235,6 +245,9 @@ Scan
 ~~~~
 
 Chains 0 to 15 pass through the slices, with buffers only at the boundary.
+The layout steps time ``scan_out[15:0]`` with 70 ps more than the top's
+constraints give, because flat timing counts their budget from a register in
+a slice, so the top buffers the wire from each slice pin to its port.
 The top's 4,323 flops, all but the four reset synchronizer flops, are swapped
 and stitched as in the slice into seven chains of 605 or 606 flops on ``clk``
 (chains 16 to 22) and one chain of 83 flops on ``reg_clk`` (chain 23). No

@@ -758,6 +758,24 @@ It prints the difference, flat minus alone, for each pin and group. A pin
 that is read on one side only, or a slack that can't be parsed, fails the
 check. The layout's hold margins at the top's ports are taken from it.
 
+Setup by port and pass-through ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-port-setup`` reads setup at SS in the same three sessions as
+the hold check, in both modes, and adds a table of the ports that pass
+straight between a top port and a slice pin through buffers alone
+(``scan_in[15:0]`` and ``scan_out[15:0]``; ``scan_en`` and ``test_mode``
+have no timed path). Each row gives both budgets as the sessions applied
+them, the top's wire in flat timing and in the top alone, and the flat,
+top-alone and slice-alone slacks. A pass-through found on one side only, or
+none at all, fails the check. The top's layout margin on ``scan_out[15:0]``
+and the slice's budget on its chain ends are derived from it.
+
+``make check-flat-excerpt`` gives the worst flat path of each revision for
+setup at SS and hold at FF in both modes, with the launch clock at the start
+point, the data arrival, the port budget's reference register and its
+arrival, the clock reconvergence credit and the required time.
+
 Running
 ~~~~~~~
 
@@ -777,6 +795,8 @@ Target                      Inputs                                              
 ``check-cell-origin``       every stage database of both levels, both levels'    10 s
                             sign-off reports
 ``check-port-hold``         both levels' ``final/`` databases, the slice's views 25 s
+``check-port-setup``        the same                                             30 s
+``check-flat-excerpt``      the paths reports of ``check-flat-timing``           1 s
 =========================== ==================================================== ========
 
 Other inputs can be named on the command line (``CHECK_TOP``, ``CHECK_SLICE``,
@@ -815,6 +835,12 @@ cells by origin                ``cell_origin_small`` (19 cells) with ``cell_orig
 hold by port                   ``port_hold_flat_missing.txt`` (a slice pin missing from the flat
                                reading) and ``port_hold_flat_unparsed.txt`` (a slack with a
                                unit): both must fail (``check-port-hold-bad``).
+setup by port                  ``port_setup_flat_untraced.txt`` (the flat reading lacks the
+                               ``scan_out[10]`` pass-through), ``port_setup_flat_unparsed.txt``
+                               (an arrival with a unit) and a hold reading given as setup: all must
+                               fail (``check-port-setup-bad``).
+flat excerpt                   ``flat_paths_cut.rpt``, a path whose slack line is cut off: it must
+                               fail (``check-flat-excerpt-bad``).
 ============================== ===================================================================
 
 Timing model exceptions

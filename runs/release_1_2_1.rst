@@ -1,0 +1,142 @@
+Release 1.2.1: flat timing at its cause, hold margin and leakage
+================================================================
+
+Release 1.2 signed off all six levels, but flat timing over both levels
+missed setup in both ECO revisions, the top repaired hold with 12 ps to
+spare everywhere, and the slice's SLVT share had grown. This record gives
+the cause of each with numbers from the runs, the fix, and the figures of
+release 1.2.1. No RTL, no locked file, no top constraint and no clock tree
+target changed. The figures of release 1.2 come from its record build
+(``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``7069a9f``);
+those of release 1.1 from a rebuild of its layouts on a clean clone of
+``8432e61``, whose flat timing read +26.3 ps as recorded then.
+
+Flat timing of the scan outputs
+-------------------------------
+
+Every revision of release 1.2 had its worst flat setup path from the end of
+slice 2's chain 2 to the top port ``scan_out[10]`` in the functional mode
+(``runs/flat_paths_1.2.txt``, written by ``make check-flat-excerpt``):
+
+============================== ============= ============= =============
+Figure (ps, at SS)             base          ECO           second ECO
+============================== ============= ============= =============
+launch clock at the flop       605.9         606.8         613.0
+data arrival at the port       995.9         996.7         1003.7
+reference register of budget   ``u_slice2``  ``u_slice0``  ``u_slice1``
+its clock arrival (early)      513.4         513.5         517.4
+clock reconvergence credit     45.4          27.5          27.5
+required time                  1003.9        985.9         989.9
+slack                          +8.0          -10.8         -13.8
+============================== ============= ============= =============
+
+The data arrival is the same in all three revisions, and so is the
+reference register's arrival within 4 ps. The revisions differ in the credit
+for the clock path that launch and reference share: the base's reference
+register sits in slice 2, on the launching flop's own slice trunk, and
+shares 45.4 ps more of the tree than a register in another slice, which
+shares only the top's trunk. The README of release 1.2 put the cause in the
+mean arrival moving. It moved by less than 4 ps; the credit moved by 17.9 ps.
+
+The same port path, timed three ways on the base of release 1.2:
+
+========================================= ========= ================ ==========
+Side                                      slack     reference        credit
+========================================= ========= ================ ==========
+slice alone, sign-off (budget 400 ps)     +260.2    slice register   own tree
+slice alone, ``make check-port-setup``    +236.4    slice register   own tree
+top alone, sign-off's top run              +48.5    top register
+top alone, ``make check-port-setup``       +14.1    533.3 ps (early) 33.4 ps
+flat                                        +8.0    513.4 ps (early) 45.4 ps
+========================================= ========= ================ ==========
+
+Sign-off's own top run and the project's top-alone session read the same
+layout and views 34 ps apart on this port; the layout margins below are
+derived from the project's sessions, which time the layout steps the same
+way. The slice alone passed by 260 ps because its budget of 400 ps outside
+is far looser than what the top leaves: the top's budget of 470 ps comes
+after the top's own wire, and that wire took 213 ps from the slice's pin to
+the port (the slice's output buffer into 20.9 fF, then the top's buffer,
+over 114 um across the slice). So a pass-through port passed at both levels
+and failed flat. ``make check-port-setup`` lists every pass-through port:
+``scan_in[15:0]`` and ``scan_out[15:0]`` (``scan_en`` and ``test_mode`` have
+no timed path). In release 1.2 the top's wire took 115 to 188 ps on the scan
+outputs and 59 to 136 ps on the scan inputs, flat timing read the scan
+outputs 2.2 to 19.6 ps worse than the top alone and the scan inputs about
+20 ps better.
+
+Why the base fell from +26.3 to +8.0 ps: in release 1.1 the worst flat path
+was inside slice 3 (+26.3 ps) and ``scan_out[10]`` read +71.1 ps. Its top
+wire then had a long-wire repeater beside the slice pin (34.1 ps into
+1.1 fF, 68.8 and 82.3 ps after it), and the chain ended on
+``cfg_rdata[21]``, whose output drove 1.2 fF (90.4 ps). In release 1.2 the
+top had no repeater on that net, the slice's buffer drove the whole wire
+(98.0 ps) and the chain ended on ``compare_best_ask[5]``, which also drives
+logic (116.0 ps into 5.1 fF). The path from the clock pin to the port grew
+from 319.8 to 390.0 ps; launch and reference moved together with the top's
+slower trunk (+56.4 and +59.3 ps). The top alone read the path at +48.5 ps
+in sign-off, so nothing in the top's repair asked for the repeater.
+
+The fix gives each level its share:
+
+- the slice budgets its ``scan_out`` ports at 550 ps outside in the
+  functional mode, in its constraints and its sign-off configuration: the
+  top's 470 ps, the top's wire after the top's repair (52 ps on the
+  release 1.2.1 top, ``scan_out[4]``) and 28 ps for the flat reference
+  sitting earlier than the slice's own;
+- each chain ends on the flop nearest its own scan output, taken from
+  whichever chain holds it and swapped for that chain's flop nearest to it,
+  so the chains keep their lengths;
+- the top's layout steps time ``scan_out[15:0]`` with 70 ps more than its
+  constraints give, from the differences above and the 18.8 and 21.8 ps that
+  the ECO revisions lost where the reference register moved, so the top
+  buffers each wire to its port.
+
+Hold margin of the top
+----------------------
+
+The top repaired hold with 12 ps to spare everywhere in release 1.2, because
+the detailed router lengthened one register-port scan hop from +5.1 ps at
+global route to -5.7 ps at sign-off. The margin is 5 ps again, and a stage
+after detailed routing (``holdfix-top``) extracts the routed wires, repairs
+hold with 4 ps to spare, legalizes only the new buffers and routes only their
+nets. On the release 1.2 top, with a margin of 15 ps to exercise it, the
+stage added 56 buffers, routed 112 nets again with no router violation and
+left setup unchanged (26.0 ps). On that top it read the worst hold at
+10.9 ps where sign-off read 9.1 ps.
+
+SLVT growth in the slice
+------------------------
+
+Counting thresholds in each stage database of the slice (the cell origin
+session) shows where the SLVT cells came in:
+
+=================== ============ ============ =====================
+Stage               release 1.1  release 1.2  release 1.2.1
+=================== ============ ============ =====================
+placement           1,759        1,759        1,759
+scan stitching      1,649        1,431        1,431
+clock tree          1,520        781          see below
+global route        1,791        2,695        see below
+final               1,791        2,695        see below
+=================== ============ ============ =====================
+
+The growth is made at the global route step. In release 1.2 the clock tree
+stage ended at +5.1 ps of setup where release 1.1 ended at +37.5 ps: the
+placement with the spares read -2.1 ps on the bare tree (release 1.1:
++11.9 ps), setup repair reached 25.0 ps, under the recovery's margin of
+30 ps, and the leakage recovery was taken back whole ("it saved no area, or
+it cost slack"). Global routing then began at -50.2 ps (release 1.1:
+-5.4 ps) and its setup repair gave 2,447 cells another threshold. The routed,
+extracted slice then read +21.4 ps in the flow and +36.9 ps in sign-off, so
+most of those cells were spent on the global route's estimate.
+
+Two changes act on this. The tree stage's setup repair now aims at the
+recovery margin, so the recovery starts above it and is kept. And a new
+stage (``recover-slice``) extracts the routed slice and moves SLVT cells to
+their LVT twins, most slack first, wherever every pin of the cell keeps
+25 ps of setup slack and the worst hold stays where routing left it. Twins
+have the same outline and pins, so no cell moves and no wire changes. The
+margin is 25 ps because both ECO revisions are built on this layout: with
+15 ps the second ECO's flat timing missed by 2.6 ps on a base path that the
+recovery had left at 15 ps.
