@@ -111,10 +111,13 @@ not a new layout. ``make eco-slice`` runs it in seven steps.
    and so is every net that joins base cells alone, because repair on
    placement-estimated wires would otherwise buffer routed base nets.
 3. Setup that the new logic leaves short is taken back on the base side
-   without moving anything: cells on paths under 15 ps of slack (estimated
+   without moving anything: cells on paths under 25 ps of slack (estimated
    wires) take the SLVT master of their own LVT or RVT one, which has the
    same outline and pins, and the new cells are sized once more beside them.
-   The new cells are legalized with every base cell locked. The stage then
+   A base cell that a repair shifted by a site goes back where it stood,
+   after each repair. The new cells are legalized with every base cell
+   locked. The base slice's own leakage recovery has moved many cells to
+   LVT, so the ECO takes more twins than before (225 in release 1.2.1). The stage then
    writes the patched, placed DEF (``route/patched.def``) and the nets whose
    pins differ from the base's (``route/eco_nets.txt``), each marked as new,
    as one that lost a pin, or as one that only gained pins. The first two

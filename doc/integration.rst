@@ -16,8 +16,8 @@ and the commit.
 
 The ports are defined in the interface specification, and the budgets behind
 the figures here are derived in the specification. Sign-off figures come from
-the release 1.2 runs (run record "Release 1.2 sign-off") unless another run
-is named.
+the release 1.2.1 runs (run record "Release 1.2.1: flat timing at its cause,
+hold margin and leakage") unless another run is named.
 
 Outline and layers
 ------------------
@@ -131,20 +131,20 @@ is matched to the neighbouring blocks.
 ========= ============ ========== =========================================
 Corner    Insertion    Skew       Run
 ========= ============ ========== =========================================
-SS        528.1 ps     54.9 ps    flat clock check, sixth whole sign-off
-FF        319.7 ps     36.5 ps    flat clock check, sixth whole sign-off
+SS        537.1 ps     63.5 ps    flat clock check, release 1.2.1 run
+FF        328.7 ps     40.4 ps    flat clock check, release 1.2.1 run
 limit     595 ps       100 ps
 ========= ============ ========== =========================================
 
 The insertion column gives the latest arrival. The skew counts every
 register and the clock pins of every macro, the slices' register files
-among them. At SS the registers arrive from 481.8 to 528.1 ps and the macro
-clock pins from 473.2 to 515.0 ps; at FF from 290.9 to 319.7 ps and from
-283.2 to 317.1 ps. Each register file's clock buffer is fed from the slice
+among them. At SS the registers arrive from 473.6 to 537.1 ps and the macro
+clock pins from 479.7 to 526.0 ps; at FF from 288.3 to 328.7 ps and from
+294.8 to 317.2 ps. Each register file's clock buffer is fed from the slice
 tree's net that brings it nearest the registers' median arrival (run record
-"Flat clock skew: the register files' clock feeds"). The ECO revision's
-figures differ by at most 0.2 ps (SS 528.1 and 54.9 ps, FF 319.9 and
-36.7 ps).
+"Flat clock skew: the register files' clock feeds"). The ECO revisions'
+figures differ by at most 4 ps (skew at SS 63.2 and 59.5 ps, at FF 40.2 and
+36.3 ps, with the same insertion).
 
 ``reg_clk`` enters on the south edge and clocks only the register port's
 front and its synchronizers, 85 flip-flops. It has no insertion target. The
@@ -376,25 +376,31 @@ Target                    Result
 Sign-off figures
 ----------------
 
-The seventh whole sign-off runs (run record "Seventh whole sign-off runs")
-gave SIGNOFF PASS at all four levels, from one ``make signoff`` on a clean
-checkout and again with the release bars on the same layouts. The ECO top's
-frozen check compares its netlist with the base top's, and ``make
-check-top-frozen`` requires its DEF to equal the base top's byte for byte.
+The release 1.2.1 runs gave SIGNOFF PASS at all six levels, from one ``make
+signoff`` on a clean checkout of ``aedcdd1``. The ECO tops' frozen checks
+compare their netlists with the previous revision's top, and ``make
+check-top-frozen`` and ``check-top-frozen-eco2`` require their DEF to equal
+that top's byte for byte.
 
-=================================== ============== ============== ============== ==============
-Figure                              ``obe_slice``  ``aboyne_obe`` ECO slice      ECO top
-=================================== ============== ============== ============== ==============
-die area                            13,716 um2     102,654 um2    13,716 um2     102,654 um2
-cell area after routing             5,236 um2      2,997 um2      5,251 um2      2,997 um2
-setup slack, func at SS             +25.8 ps       +40.4 ps       +25.7 ps       +40.4 ps
-hold slack at FF                    +12.6 ps       +14.9 ps       +11.2 ps       +14.9 ps
-IR drop, VDD                        0.68%          1.81%          0.68%          1.81%
-power, workload at SS               83.0 mW        374.9 mW       83.0 mW        374.8 mW
-=================================== ============== ============== ============== ==============
+=========================== ============ ============ ============ ============ ============ ============
+Figure                      slice        top          ECO slice    ECO top      ECO2 slice   ECO2 top
+=========================== ============ ============ ============ ============ ============ ============
+die area                    13,716 um2   102,654 um2  13,716 um2   102,654 um2  13,716 um2   102,654 um2
+cell area after routing     5,222 um2    2,471 um2    5,237 um2    2,471 um2    5,237 um2    2,471 um2
+setup slack, func at SS     +29.3 ps     +44.0 ps     +17.8 ps     +44.0 ps     +16.6 ps     +44.0 ps
+hold slack at FF            +3.9 ps      +4.8 ps      +3.1 ps      +4.8 ps      +3.0 ps      +4.8 ps
+IR drop, VDD                0.68%        1.80%        0.68%        1.80%        0.68%        1.80%
+power, workload at SS       82.6 mW      372.3 mW     82.6 mW      372.2 mW     82.5 mW      372.1 mW
+=========================== ============ ============ ============ ============ ============ ============
+
+Flat timing over both levels reads setup at SS of +18.7, +10.3 and +1.1 ps
+and hold at FF of +4.6, +3.1 and +2.7 ps in the base, ECO and second ECO
+revisions. The ports ``scan_out[15:0]`` carry a slice's chain end straight
+to the block's edge, and flat timing reads them at +35.1 ps or more against
+the 470 ps budget in every revision.
 
 The top's cell area is that of its own cells, and its power includes the
 slices. The power rests on the macros' typical views and is an estimate.
 The testbench's latency run measured 16 cycles from feed word to record
 against the limit of 18, and 1,000 messages accepted per 1,000 cycles, in
-both revisions.
+all three revisions.

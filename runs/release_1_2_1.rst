@@ -116,9 +116,9 @@ Stage               release 1.1  release 1.2  release 1.2.1
 =================== ============ ============ =====================
 placement           1,759        1,759        1,759
 scan stitching      1,649        1,431        1,431
-clock tree          1,520        781          see below
-global route        1,791        2,695        see below
-final               1,791        2,695        see below
+clock tree          1,520        781          1,689
+global route        1,791        2,695        2,926
+final               1,791        2,695        708
 =================== ============ ============ =====================
 
 The growth is made at the global route step. In release 1.2 the clock tree
@@ -140,3 +140,108 @@ have the same outline and pins, so no cell moves and no wire changes. The
 margin is 25 ps because both ECO revisions are built on this layout: with
 15 ps the second ECO's flat timing missed by 2.6 ps on a base path that the
 recovery had left at 15 ps.
+
+Trial layouts
+-------------
+
+Each change was judged on flat timing of all three revisions before the
+record run. These trial layouts kept a top placement from an earlier build:
+the top's stages before the clock tree did not count the slice's placed
+views among their inputs, so a newer slice did not place the top again. The
+stamps now count them, and the record run's clean clone rebuilt every stage.
+
+======================================================== ======= ======= ===========
+Trial (flat setup at SS)                                 base    ECO     second ECO
+======================================================== ======= ======= ===========
+chain ends, top margin 70 ps, recovery at 15 ps          +14.6   not run not run
+with the slice's scan budget of 550 ps and the tree      +14.5   +3.1    -2.5
+stage's repair aiming at the recovery margin
+with the first ECO's placed round aiming 25 ps           +14.5   +9.2    -2.6
+with the recovery at 25 ps                               +18.7   +10.3   +1.1
+======================================================== ======= ======= ===========
+
+Release 1.2.1
+-------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``aedcdd1``
+(73 minutes) gave SIGNOFF PASS at all six levels and counted ``signoff: 43
+passed, 1 failed``, the failed step being the listed clamp reserve.
+
+============================== ============ ============ ============ ============ ============ ============
+Figure                         slice        top          ECO slice    ECO top      ECO2 slice   ECO2 top
+============================== ============ ============ ============ ============ ============ ============
+setup slack, func at SS        +29.3 ps     +44.0 ps     +17.8 ps     +44.0 ps     +16.6 ps     +44.0 ps
+hold slack at FF               +3.9 ps      +4.8 ps      +3.1 ps      +4.8 ps      +3.0 ps      +4.8 ps
+placed cells                   27,668       12,881       27,794       12,881       27,794       12,881
+ECO cells                                                127 added,                0
+                                                         225 twins
+rerouted nets                                            305          0            27           0
+============================== ============ ============ ============ ============ ============ ============
+
+Worst paths at sign-off (functional mode):
+
+- slice: setup +29.3 ps from register file 4's read into
+  ``u_level_pipe.acc_result[15]``; hold +3.9 ps from
+  ``u_cfg.g_instrument[6].enable_bits[2]`` to
+  ``u_cfg.g_instrument[2].enable_bits[1]`` (a scan hop).
+- top: setup +44.0 ps from ``u_table.entry_quantity[0]`` to
+  ``u_table.op[36]``; hold +4.8 ps from ``reg_wdata[5]`` to
+  ``u_regif.held_wdata[5]``.
+- ECO slice: setup +17.8 ps from register file 0's read into
+  ``acc_result[9]``; hold +3.1 ps from ``acc_row[0]`` to ``eval_side``
+  (scan). The second ECO slice has the same two paths at +16.6 and +3.0 ps.
+  Both ECO tops read as the base top.
+
+Flat timing over both levels (``make check-flat-timing``, worst of six
+sessions; ``runs/flat_paths_1.2.1.txt``):
+
+================================ =================== =================== ===================
+Figure                           base                ECO                 second ECO
+================================ =================== =================== ===================
+setup, anywhere (SS)             +18.7 ps            +10.3 ps            +1.1 ps
+setup, slice chain end to port   +39.4 ps            +38.5 ps            +35.1 ps
+hold, anywhere (FF)              +4.6 ps             +3.1 ps             +2.7 ps
+================================ =================== =================== ===================
+
+The worst flat setup path of the base runs inside slice 0 from
+``compare_bid_sum[0]`` to ``remembered[7]``, of the ECO from ``acc_row[1]``
+to ``overflow_count[11]``, and of the second ECO from register file 0's read
+into ``acc_result[13]``. The second ECO's +1.1 ps is the thinnest figure of
+the release: its metal-only stage changes no cell, and its new wires and
+loads cost that path 9.2 ps against the first ECO.
+
+On the pass-through ports (``runs/port_setup_1.2.txt`` and
+``runs/port_setup_1.2.1.txt``) the top's wire on the scan outputs fell from
+115 to 188 ps to 76 to 137 ps, the slice alone reads its chain ends at +44.8
+to +125.4 ps against the budget of 550 ps, and flat timing reads them at
++64.2 ps or more in the base.
+
+The slice's thresholds by stage on the release layout:
+
+========================== =========== ================
+Stage                      SLVT cells  share of cells
+========================== =========== ================
+clock tree                 1,689       6.2%
+global route               2,926       10.6%
+leakage recovery           2,218 moved to LVT
+final                      708         2.6%
+========================== =========== ================
+
+======================================= ============ ============ ============
+Figure (``make check-cell-origin``)     slice 1.1    slice 1.2    slice 1.2.1
+======================================= ============ ============ ============
+SLVT cells (share)                      1,791 (6.5%) 2,695 (9.8%) 708 (2.6%)
+logic leakage at SS                     253.5 uW     308.1 uW     201.0 uW
+logic leakage at FF                     21.4 uW      27.6 uW      14.1 uW
+top hold buffers                        565          452          497
+top placed cells                        12,697       12,853       12,881
+======================================= ============ ============ ============
+
+The aim of the slice's SLVT share and leakage at SS at or below release
+1.1's is met. The tables of both releases are in ``runs/cell_origin_1.2.txt``
+and ``runs/cell_origin_1.2.1.txt``.
+
+What was not done: the 34 ps between sign-off's top run and the project's
+top-alone session on ``scan_out[10]`` was not explained; the routed hold
+repair added no buffer on the release layout, so its routing of new nets was
+seen only on the release 1.2 top.

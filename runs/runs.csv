@@ -54,3 +54,20 @@ slice-signoff-8,obe_slice,whole sign-off,35.78,not given,2.03,not run,0,13207,57
 top-signoff-8,aboyne_obe,whole sign-off,18.14,not given,3.93,not run,0,101181,70.3,12697,runs/recovery_1.rst
 eco-slice-signoff-8,obe_slice_eco,whole sign-off,27.29,not given,2.65,not run,0,13207,57.1,27630,runs/recovery_1.rst
 eco-top-signoff-8,aboyne_obe_eco,whole sign-off,18.14,not given,3.93,not run,0,101181,70.3,12697,runs/recovery_1.rst
+slice-signoff-9,obe_slice,whole sign-off (release 1.2),36.85,not given,3.30,not run,0,13207,57.3,27615,runs/release_1_2_1.rst
+top-signoff-9,aboyne_obe,whole sign-off (release 1.2),33.08,not given,9.12,not run,0,101181,70.3,12853,runs/release_1_2_1.rst
+eco-slice-signoff-9,obe_slice_eco,whole sign-off (release 1.2),18.00,not given,2.79,not run,0,13207,not given,27740,runs/release_1_2_1.rst
+eco-top-signoff-9,aboyne_obe_eco,whole sign-off (release 1.2),33.08,not given,9.12,not run,0,101181,70.3,12853,runs/release_1_2_1.rst
+eco2-slice-signoff-9,obe_slice_eco2,whole sign-off (release 1.2),18.06,not given,2.85,not run,0,13207,not given,27740,runs/release_1_2_1.rst
+eco2-top-signoff-9,aboyne_obe_eco2,whole sign-off (release 1.2),33.08,not given,9.12,not run,0,101181,70.3,12853,runs/release_1_2_1.rst
+flat-1.2.1-a,aboyne_obe,flat timing (chain ends and top margin; SLVT recovery at 15 ps),14.6,not given,4.7,not run,not run,101181,not given,not given,runs/release_1_2_1.rst
+flat-1.2.1-b,aboyne_obe_eco2,flat timing (slice scan budget 550 ps; tree-stage margin),-2.5,not given,2.2,not run,not run,101181,not given,not given,runs/release_1_2_1.rst
+flat-1.2.1-c,aboyne_obe_eco2,flat timing (first ECO's placed round at 25 ps),-2.6,not given,4.0,not run,not run,101181,not given,not given,runs/release_1_2_1.rst
+flat-1.2.1-d,aboyne_obe_eco2,flat timing (SLVT recovery at 25 ps),1.1,not given,2.7,not run,not run,101181,not given,not given,runs/release_1_2_1.rst
+slice-signoff-10,obe_slice,whole sign-off (release 1.2.1),29.27,not given,3.85,not run,0,13207,57.3,27668,runs/release_1_2_1.rst
+top-signoff-10,aboyne_obe,whole sign-off (release 1.2.1),44.04,not given,4.84,not run,0,101181,70.3,12881,runs/release_1_2_1.rst
+eco-slice-signoff-10,obe_slice_eco,whole sign-off (release 1.2.1),17.85,not given,3.10,not run,0,13207,57.4,27794,runs/release_1_2_1.rst
+eco-top-signoff-10,aboyne_obe_eco,whole sign-off (release 1.2.1),44.04,not given,4.84,not run,0,101181,70.3,12881,runs/release_1_2_1.rst
+eco2-slice-signoff-10,obe_slice_eco2,whole sign-off (release 1.2.1),16.62,not given,3.01,not run,0,13207,57.4,27794,runs/release_1_2_1.rst
+eco2-top-signoff-10,aboyne_obe_eco2,whole sign-off (release 1.2.1),44.04,not given,4.84,not run,0,101181,70.3,12881,runs/release_1_2_1.rst
+flat-1.2.1,aboyne_obe_eco2,flat timing of the release (base 18.7/4.6; ECO 10.3/3.1),1.1,not given,2.7,not run,not run,101181,not given,not given,runs/release_1_2_1.rst

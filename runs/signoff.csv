@@ -1,89 +1,89 @@
 name,figure,value
 aboyne_obe,bench_accepted_per_kcycle,1000
 aboyne_obe,bench_latency_cycles,16
-aboyne_obe,cell_area_um2,2453.73
+aboyne_obe,cell_area_um2,2471.47
 aboyne_obe,core_area_um2,101181
 aboyne_obe,die_area_um2,102654
 aboyne_obe,excepted_endpoints,332
 aboyne_obe,exceptions,16
-aboyne_obe,hold_slack_ns,0.009122
+aboyne_obe,hold_slack_ns,0.004843
 aboyne_obe,max_delays_ns,14.943
 aboyne_obe,period_ns,0.943
-aboyne_obe,power_mw,372.739
-aboyne_obe,setup_slack_ns,0.033083
+aboyne_obe,power_mw,372.255
+aboyne_obe,setup_slack_ns,0.044039
 aboyne_obe,synth_cells,9810
 aboyne_obe,timed_endpoints,18854
-aboyne_obe,wire_length_um,233883
+aboyne_obe,wire_length_um,238741
 aboyne_obe_eco,bench_accepted_per_kcycle,1000
 aboyne_obe_eco,bench_latency_cycles,16
-aboyne_obe_eco,cell_area_um2,2453.73
+aboyne_obe_eco,cell_area_um2,2471.47
 aboyne_obe_eco,core_area_um2,101181
 aboyne_obe_eco,die_area_um2,102654
 aboyne_obe_eco,excepted_endpoints,332
 aboyne_obe_eco,exceptions,16
-aboyne_obe_eco,hold_slack_ns,0.009122
+aboyne_obe_eco,hold_slack_ns,0.004843
 aboyne_obe_eco,max_delays_ns,14.943
 aboyne_obe_eco,period_ns,0.943
-aboyne_obe_eco,power_mw,372.6
-aboyne_obe_eco,setup_slack_ns,0.033083
+aboyne_obe_eco,power_mw,372.245
+aboyne_obe_eco,setup_slack_ns,0.044039
 aboyne_obe_eco,synth_cells,9810
 aboyne_obe_eco,timed_endpoints,18870
-aboyne_obe_eco,wire_length_um,233883
+aboyne_obe_eco,wire_length_um,238741
 aboyne_obe_eco2,bench_accepted_per_kcycle,1000
 aboyne_obe_eco2,bench_latency_cycles,16
-aboyne_obe_eco2,cell_area_um2,2453.73
+aboyne_obe_eco2,cell_area_um2,2471.47
 aboyne_obe_eco2,core_area_um2,101181
 aboyne_obe_eco2,die_area_um2,102654
 aboyne_obe_eco2,excepted_endpoints,332
 aboyne_obe_eco2,exceptions,16
-aboyne_obe_eco2,hold_slack_ns,0.009122
+aboyne_obe_eco2,hold_slack_ns,0.004843
 aboyne_obe_eco2,max_delays_ns,14.943
 aboyne_obe_eco2,period_ns,0.943
-aboyne_obe_eco2,power_mw,372.409
-aboyne_obe_eco2,setup_slack_ns,0.033083
+aboyne_obe_eco2,power_mw,372.056
+aboyne_obe_eco2,setup_slack_ns,0.044039
 aboyne_obe_eco2,synth_cells,9810
 aboyne_obe_eco2,timed_endpoints,18870
-aboyne_obe_eco2,wire_length_um,233883
+aboyne_obe_eco2,wire_length_um,238741
 obe_slice,bench_accepted_per_kcycle,1000
 obe_slice,bench_latency_cycles,16
-obe_slice,cell_area_um2,5229.2
+obe_slice,cell_area_um2,5222.31
 obe_slice,core_area_um2,13206.5
 obe_slice,die_area_um2,13716.4
 obe_slice,excepted_endpoints,0
 obe_slice,exceptions,4
-obe_slice,hold_slack_ns,0.003296
+obe_slice,hold_slack_ns,0.003853
 obe_slice,period_ns,0.943
-obe_slice,power_mw,82.7461
-obe_slice,setup_slack_ns,0.036851
+obe_slice,power_mw,82.5927
+obe_slice,setup_slack_ns,0.02927
 obe_slice,synth_cells,24850
 obe_slice,timed_endpoints,37066
-obe_slice,wire_length_um,275058
+obe_slice,wire_length_um,278366
 obe_slice_eco,bench_accepted_per_kcycle,1000
 obe_slice_eco,bench_latency_cycles,16
-obe_slice_eco,cell_area_um2,5243.71
-obe_slice_eco,cells_added_or_moved,126
+obe_slice_eco,cell_area_um2,5237.11
+obe_slice_eco,cells_added_or_moved,127
 obe_slice_eco,core_area_um2,13206.5
 obe_slice_eco,die_area_um2,13716.4
 obe_slice_eco,excepted_endpoints,0
 obe_slice_eco,exceptions,4
-obe_slice_eco,hold_slack_ns,0.002786
+obe_slice_eco,hold_slack_ns,0.0031
 obe_slice_eco,period_ns,0.943
-obe_slice_eco,power_mw,82.714
-obe_slice_eco,setup_slack_ns,0.017996
+obe_slice_eco,power_mw,82.5931
+obe_slice_eco,setup_slack_ns,0.017845
 obe_slice_eco,synth_cells,24700
 obe_slice_eco,timed_endpoints,37102
-obe_slice_eco,wire_length_um,276242
+obe_slice_eco,wire_length_um,279606
 obe_slice_eco2,bench_accepted_per_kcycle,1000
 obe_slice_eco2,bench_latency_cycles,16
-obe_slice_eco2,cell_area_um2,5243.71
+obe_slice_eco2,cell_area_um2,5237.11
 obe_slice_eco2,core_area_um2,13206.5
 obe_slice_eco2,die_area_um2,13716.4
 obe_slice_eco2,excepted_endpoints,0
 obe_slice_eco2,exceptions,4
-obe_slice_eco2,hold_slack_ns,0.002846
+obe_slice_eco2,hold_slack_ns,0.003014
 obe_slice_eco2,period_ns,0.943
-obe_slice_eco2,power_mw,82.6651
-obe_slice_eco2,setup_slack_ns,0.018056
+obe_slice_eco2,power_mw,82.5445
+obe_slice_eco2,setup_slack_ns,0.016619
 obe_slice_eco2,synth_cells,24563
 obe_slice_eco2,timed_endpoints,37102
-obe_slice_eco2,wire_length_um,276455
+obe_slice_eco2,wire_length_um,279825
