@@ -165,7 +165,10 @@ Release 1.2.1
 
 One ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``aedcdd1``
 (73 minutes) gave SIGNOFF PASS at all six levels and counted ``signoff: 43
-passed, 1 failed``, the failed step being the listed clamp reserve.
+passed, 1 failed``, the failed step being the listed clamp reserve. Sign-off
+with ``--release`` on the same layouts, each level in a run of its own
+against that record, gave SIGNOFF PASS at all six levels, and ``make
+handoff`` built the three revisions' hand-off (96 files each).
 
 ============================== ============ ============ ============ ============ ============ ============
 Figure                         slice        top          ECO slice    ECO top      ECO2 slice   ECO2 top
