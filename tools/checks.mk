@@ -8,6 +8,8 @@ FLAT_OUT = $(CHECKS_OUT)/flat
 CHECK_TOP ?= build/aboyne_obe/final
 CHECK_SLICE ?= build/obe_slice/final
 FLAT_LIMITS ?= signoff/aboyne_obe.limits.toml
+CHECK_TOP_FUNC_SDC ?= constraints/aboyne_obe_func.sdc
+CHECK_SLICE_FUNC_SDC ?= constraints/obe_slice_func.sdc
 FLAT_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS FF TT,$(FLAT_OUT)/$(mode)_$(corner).txt))
 
 .PHONY: checks-layout checks-layout-bad check-flat-timing check-flat-excerpt check-flat-excerpt-bad check-clock-flat check-slvt check-utilization \
@@ -32,12 +34,12 @@ $(FLAT_OUT)/limits_%.tcl: $(FLAT_LIMITS) checks/clock_limits.py
 
 FLAT_INPUTS = $(FLAT_OUT)/aboyne_obe.spef $(FLAT_OUT)/obe_slice.spef $(CHECK_TOP)/aboyne_obe.v $(CHECK_SLICE)/obe_slice.v \
 	$(FLAT_OUT)/limits_func.tcl $(FLAT_OUT)/limits_shift.tcl checks/flat_timing.tcl \
-	constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc
+	$(CHECK_TOP_FUNC_SDC) constraints/aboyne_obe_shift.sdc
 
 # Sessions run one after another, since each takes all the threads.
 .NOTPARALLEL: checks-layout check-flat-timing check-clock-flat
 $(FLAT_OUT)/%.txt: $(FLAT_INPUTS)
-	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_TOP_FUNC_SDC=$(CHECK_TOP_FUNC_SDC) \
 	CHECK_TOP_NETLIST=$(CHECK_TOP)/aboyne_obe.v CHECK_SLICE_NETLIST=$(CHECK_SLICE)/obe_slice.v \
 	CHECK_TOP_SPEF=$(FLAT_OUT)/aboyne_obe.spef CHECK_SLICE_SPEF=$(FLAT_OUT)/obe_slice.spef CHECK_OUT=$(FLAT_OUT) \
 	CHECK_LIMITS_TCL=$(FLAT_OUT)/limits_$(word 1,$(subst _, ,$*)).tcl \
@@ -79,7 +81,7 @@ EXCEPTIONS_RUN = MODEL_DB=$(CHECK_TOP)/aboyne_obe.odb MODEL_SLICE_DIR=$(dir $(CH
 
 check-model-exceptions:
 	@mkdir -p $(CHECKS_OUT)/model_exceptions
-	@set -o pipefail; MODEL_SDC=constraints/aboyne_obe_func.sdc MODEL_OUT=$(CHECKS_OUT)/model_exceptions $(EXCEPTIONS_RUN) \
+	@set -o pipefail; MODEL_SDC=$(CHECK_TOP_FUNC_SDC) MODEL_OUT=$(CHECKS_OUT)/model_exceptions $(EXCEPTIONS_RUN) \
 		> $(CHECKS_OUT)/model_exceptions/run.log 2>&1 || { tail -12 $(CHECKS_OUT)/model_exceptions/run.log; exit 1; }
 	@cat $(CHECKS_OUT)/model_exceptions/model_exceptions.txt; tail -1 $(CHECKS_OUT)/model_exceptions/run.log
 
@@ -98,10 +100,13 @@ check-utilization:
 # IR drop of both levels against their shares
 CHECK_TOP_REPORT ?= build/signoff_full/aboyne_obe/report.json
 CHECK_SLICE_REPORT ?= build/signoff_full/obe_slice/report.json
+IR_TOP_LIMITS ?= signoff/aboyne_obe.limits.toml
+IR_SLICE_LIMITS ?= signoff/obe_slice.limits.toml
 
 check-ir-split:
 	@mkdir -p $(CHECKS_OUT)
 	@set -o pipefail; python3 checks/ir_split.py --top-report $(CHECK_TOP_REPORT) --slice-report $(CHECK_SLICE_REPORT) \
+		--top-limits $(IR_TOP_LIMITS) --slice-limits $(IR_SLICE_LIMITS) \
 		| tee $(CHECKS_OUT)/ir_split.txt
 
 # Each check must fail on its bad case, and for the reason that the case was made for.
@@ -202,13 +207,14 @@ $(PORT_HOLD_OUT)/obe_slice.spef: $(PORT_HOLD_OUT)/obe_slice.sha256
 # inputs of the readings at one corner
 port_reading_inputs = $(CHECK_TOP)/aboyne_obe.v $(CHECK_SLICE)/obe_slice.v $(PORT_HOLD_VIEWS)/obe_slice.lef \
 	$(PORT_HOLD_VIEWS)/obe_slice_$(1).lib checks/port_hold.tcl flow/common/platform.tcl \
-	constraints/aboyne_obe_func.sdc constraints/aboyne_obe_shift.sdc constraints/obe_slice_func.sdc \
+	$(CHECK_TOP_FUNC_SDC) constraints/aboyne_obe_shift.sdc $(CHECK_SLICE_FUNC_SDC) \
 	constraints/obe_slice_shift.sdc
 
 # one session for each side and mode, at a corner and path delay
 define port_session
 	@mkdir -p $(@D)
 	CHECK_SIDE=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_CORNER=$(1) CHECK_DELAY=$(2) \
+	CHECK_TOP_FUNC_SDC=$(CHECK_TOP_FUNC_SDC) CHECK_SLICE_FUNC_SDC=$(CHECK_SLICE_FUNC_SDC) \
 	CHECK_TOP_DB=$(CHECK_TOP)/aboyne_obe.odb CHECK_TOP_NETLIST=$(CHECK_TOP)/aboyne_obe.v \
 	CHECK_SLICE_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SLICE_NETLIST=$(CHECK_SLICE)/obe_slice.v \
 	CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) CHECK_TOP_SPEF=$(PORT_HOLD_OUT)/aboyne_obe.spef \

@@ -289,7 +289,7 @@ views-top: $(TOP_VIEWS)
 # by mode, and the timing and IR reports of its whole sign-off run, which
 # must be of these very files (tools/handoff.py).
 .PHONY: handoff handoff-base check-handoff-bad
-handoff: handoff-base handoff-eco handoff-eco2
+handoff: handoff-base handoff-eco handoff-eco2 handoff-fast
 
 handoff-base: $(TOP_LAYOUT)/final/aboyne_obe.gds $(TOP_VIEWS) $(SLICE_ROUTED_VIEWS)
 	python3 tools/handoff.py --out $(HANDOFF)/base $(addprefix --file ,$(HANDOFF_BASE_FILES)) \

@@ -22,6 +22,9 @@ switch $level {
   }
 }
 set sdc constraints/${top}_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc $::env(SYNTH_SDC)
+}
 file mkdir $out_dir
 
 # slow corner libraries
