@@ -126,15 +126,18 @@ for log in $(SIGNOFF_LOGS)/*.log; do echo "== signoff $$(basename $$log .log)"; 
 endef
 
 .PHONY: signoff-base
-signoff: gds-slice views-slice gds-top views-top eco-slice eco-top eco2-slice eco2-top
+# The grade's lane starts once the base's has ended, so that no more than
+# three runs share the memory.
+signoff: gds-slice views-slice gds-top views-top eco-slice eco-top eco2-slice eco2-top fast-top
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@{ $(call signoff_lane,obe_slice aboyne_obe,base); } & \
+	@{ $(call signoff_lane,obe_slice aboyne_obe,base); $(call signoff_lane,obe_slice_fast aboyne_obe_fast,fast); } & \
 	{ $(call signoff_lane,obe_slice_eco aboyne_obe_eco,eco); } & \
 	{ $(call signoff_lane,obe_slice_eco2 aboyne_obe_eco2,eco2); } & \
 	wait
 	@$(call signoff_steps,$(SIGNOFF_CHECKS),,$(SIGNOFF_LOGS)/checks_base.tally)
 	@$(call signoff_steps,$(ECO_CHECKS),$(ECO_CHECK_VARS),$(SIGNOFF_LOGS)/checks_eco.tally)
 	@$(call signoff_steps,$(ECO2_CHECKS),$(ECO2_CHECK_VARS),$(SIGNOFF_LOGS)/checks_eco2.tally)
+	@$(call signoff_steps,$(FAST_CHECKS),$(FAST_CHECK_VARS),$(SIGNOFF_LOGS)/checks_fast.tally)
 	@$(call signoff_count,signoff)
 
 # the base revision alone
@@ -225,6 +228,7 @@ $(ECO2_DESIGNS) &: $(ECO2_TREE).sha256
 
 -include tools/eco.mk
 -include tools/eco2.mk
+-include tools/fast.mk
 
 # The ECO slice's final stage writes its database and netlist beside the DEF,
 # and the ECO top's GDS step copies the base top's files beside its GDS. These

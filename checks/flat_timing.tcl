@@ -45,7 +45,11 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc constraints/aboyne_obe_$mode.sdc
+set sdc constraints/aboyne_obe_$mode.sdc
+if {$mode eq "func" && [info exists ::env(CHECK_TOP_FUNC_SDC)]} {
+  set sdc $::env(CHECK_TOP_FUNC_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 

@@ -27,6 +27,9 @@ switch -- $side {
     set_thread_count $thread_count
     read_db $::env(CHECK_TOP_DB)
     set sdc constraints/aboyne_obe_$mode.sdc
+    if {$mode eq "func" && [info exists ::env(CHECK_TOP_FUNC_SDC)]} {
+      set sdc $::env(CHECK_TOP_FUNC_SDC)
+    }
     set spefs [list {} $::env(CHECK_TOP_SPEF)]
     foreach cell [get_cells -filter "ref_name == obe_slice" *] {
       lappend slices [get_full_name $cell]
@@ -42,6 +45,9 @@ switch -- $side {
     read_verilog $::env(CHECK_TOP_NETLIST)
     link_design -hier aboyne_obe
     set sdc constraints/aboyne_obe_$mode.sdc
+    if {$mode eq "func" && [info exists ::env(CHECK_TOP_FUNC_SDC)]} {
+      set sdc $::env(CHECK_TOP_FUNC_SDC)
+    }
     set spefs [list {} $::env(CHECK_TOP_SPEF)]
     foreach child [[[ord::get_db_block] getTopModule] getChildren] {
       if {[regexp {^obe_slice(_.*)?$} [[$child getMaster] getName]]} {
@@ -58,6 +64,9 @@ switch -- $side {
     set_thread_count $thread_count
     read_db $::env(CHECK_SLICE_DB)
     set sdc constraints/obe_slice_$mode.sdc
+    if {$mode eq "func" && [info exists ::env(CHECK_SLICE_FUNC_SDC)]} {
+      set sdc $::env(CHECK_SLICE_FUNC_SDC)
+    }
     set spefs [list {} $::env(CHECK_SLICE_SPEF)]
   }
   default {

@@ -78,3 +78,9 @@ set route_time_limit 3600
 # finish
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# A speed grade's own settings follow the base's. TOP_GRADE names the grade, and
+# without it every stage keeps the base's layout.
+if {[info exists ::env(TOP_GRADE)]} {
+  source flow/aboyne_obe/$::env(TOP_GRADE)_finish_settings.tcl
+}

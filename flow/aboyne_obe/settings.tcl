@@ -99,3 +99,9 @@ set setup_margin 0
 set route_adjustment 0.25
 set place_density 0.5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# A speed grade's own settings follow the base's. TOP_GRADE names the grade, and
+# without it every stage keeps the base's layout.
+if {[info exists ::env(TOP_GRADE)]} {
+  source flow/aboyne_obe/$::env(TOP_GRADE)_settings.tcl
+}

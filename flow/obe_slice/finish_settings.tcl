@@ -75,3 +75,9 @@ set release_limit 120
 # finish
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# A speed grade's own settings follow the base's. SLICE_GRADE names the grade, and
+# without it every stage keeps the base's layout.
+if {[info exists ::env(SLICE_GRADE)]} {
+  source flow/obe_slice/$::env(SLICE_GRADE)_finish_settings.tcl
+}

@@ -19,6 +19,9 @@ set_dont_use $dont_use_cells
 repair_limits_only
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # macro pin edges
 # The register file pins stand 48 nm apart on M4 along the west edge. Vias

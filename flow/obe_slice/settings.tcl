@@ -84,5 +84,13 @@ set top_signal_layer M5
 set clock_layers M4-M5
 set setup_margin 0
 set route_adjustment 0.25
+# layer by layer after the common value, none in the base
+set route_layer_adjustments {}
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# A speed grade's own settings follow the base's. SLICE_GRADE names the grade, and
+# without it every stage keeps the base's layout.
+if {[info exists ::env(SLICE_GRADE)]} {
+  source flow/obe_slice/$::env(SLICE_GRADE)_settings.tcl
+}
