@@ -25,3 +25,15 @@ check-congestion-bad:
 		> $(CONGESTION_OUT)/bad/missing.txt; test $$? -ne 0
 	grep -q "^FAIL congestion map: can't read the congestion report .*missing.rpt" $(CONGESTION_OUT)/bad/missing.txt
 	@cat $(CONGESTION_OUT)/bad/unparsed.txt $(CONGESTION_OUT)/bad/missing.txt
+
+# the grade's slice, and the grade's netlist on another floorplan by
+# SLICE_FAST_CONGESTION_BUILD and SLICE_FAST_CONGESTION_IMAGE
+SLICE_FAST_CONGESTION_BUILD ?= build/obe_slice_fast
+SLICE_FAST_CONGESTION_IMAGE ?= runs/img/obe_slice_fast_congestion.png
+
+.PHONY: congestion-map-slice-fast
+congestion-map-slice-fast:
+	@mkdir -p build/checks_fast/congestion runs/img
+	python3 checks/congestion_map.py $(SLICE_FAST_CONGESTION_BUILD)/groute/congestion.rpt $(SLICE_FAST_CONGESTION_BUILD)/stitch/obe_slice.def \
+		$(CONGESTION_LEFS) --image $(SLICE_FAST_CONGESTION_IMAGE) > build/checks_fast/congestion/$(notdir $(SLICE_FAST_CONGESTION_BUILD)).txt
+	@head -1 build/checks_fast/congestion/$(notdir $(SLICE_FAST_CONGESTION_BUILD)).txt

@@ -123,10 +123,10 @@ check-cell-origin-fast:
 	  CHECKS_OUT=build/checks_fast
 
 # Own checks of the grade's layouts: flat timing of both levels at the
-# grade's clock, ports, scan, four-state reset, cells by origin, and the
-# routed slice's proof
+# grade's clock, ports, scan, four-state reset, cells by origin, the
+# routed slice's proof, and the worst flat path of each class
 FAST_CHECKS = checks-layout check-port-setup check-port-hold check-scan-slice check-scan-top check-xprop-netlist \
-	equiv-slice-fast check-cell-origin-fast
+	equiv-slice-fast check-cell-origin-fast check-path-classes check-path-classes-bad
 FAST_CHECK_VARS = CHECK_SLICE=$(FAST_SLICE_LAYOUT)/final CHECK_TOP=$(FAST_TOP_LAYOUT)/final \
 	CHECKS_OUT=build/checks_fast FLAT_OUT=build/checks_fast/flat FLAT_REVISION=fast \
 	FLAT_LIMITS=signoff/aboyne_obe_fast.limits.toml CHECK_TOP_FUNC_SDC=$(FAST_TOP_SDC) CHECK_SLICE_FUNC_SDC=$(FAST_SLICE_SDC) \
@@ -165,3 +165,22 @@ picture-routed-fast: fast-top
 		$(PICTURE_RUN) flow/common/picture.tcl
 	PICTURE_DEF=$(FAST_TOP_LAYOUT)/final/aboyne_obe.def PICTURE_PNG=runs/img/aboyne_obe_fast_routed.png \
 		PICTURE_LEFS=$(FAST_SLICE_LAYOUT)/views/obe_slice.lef $(PICTURE_RUN) flow/common/picture.tcl
+
+# The grade's constraints and taps before routing, on its placed slice
+.PHONY: early-fast
+early-fast: synth-slice-fast
+	$(FAST_MAKE) stitch-slice
+	signoff run signoff/obe_slice_fast.toml --early $(FAST_SLICE_LAYOUT)/stitch/obe_slice.def --out build/signoff_early/obe_slice_fast
+
+# The grade's bench at both levels. While the grade's sources equal the
+# second revision's file for file, ci-function-eco2 runs that very bench,
+# so this only compares the trees.
+.PHONY: ci-function-fast
+ci-function-fast: $(FAST_DESIGNS) $(ECO2_DESIGNS)
+	@if diff -r -q $(ECO2_TREE) $(FAST_TREE) > build/fast/tree_diff.txt; then \
+	  echo "ci-function-fast: the grade's sources equal the second revision's, whose bench ci-function-eco2 runs"; \
+	else \
+	  cat build/fast/tree_diff.txt; \
+	  signoff run signoff/aboyne_obe_fast.toml --only lock,design,bench --out build/ci/aboyne_obe_fast && \
+	  signoff run signoff/obe_slice_fast.toml --only lock,design,bench --out build/ci/obe_slice_fast; \
+	fi
