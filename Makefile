@@ -51,7 +51,7 @@ check: equiv-slice equiv-top
 
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function-top ci-function-slice ci-function-eco2 check-clear-asserts-eco2-bad ci-flow ci-sims synth-top early
+CI_STEPS = ci-function-top ci-function-slice ci-function-eco2 ci-function-fast check-clear-asserts-eco2-bad ci-flow ci-sims synth-top early early-fast
 
 .PHONY: ci ci-function-top ci-function-slice ci-function-eco2 ci-sims
 ci:
@@ -229,6 +229,7 @@ $(ECO2_DESIGNS) &: $(ECO2_TREE).sha256
 -include tools/eco.mk
 -include tools/eco2.mk
 -include tools/fast.mk
+-include tools/classes.mk
 
 # The ECO slice's final stage writes its database and netlist beside the DEF,
 # and the ECO top's GDS step copies the base top's files beside its GDS. These

@@ -9,10 +9,11 @@ unchanged:
 | `aboyne_obe/base/` | base | `make views-top` (flow/aboyne_obe/views.tcl, one corner a session) | build/aboyne_obe/views/ |
 | `aboyne_obe/eco/` | ECO | `make eco-views` (the same script on the ECO top) | build/aboyne_obe_eco/views/ |
 | `aboyne_obe/eco2/` | second ECO | `make eco2-top` (the same script on the second ECO top) | build/aboyne_obe_eco2/views/ |
+| `aboyne_obe/fast/` | 1.15 GHz grade | `make fast-top` (the same script on the grade's top) | build/aboyne_obe_fast/views/ |
 
 Sign-off's `rebuilt` check compares each committed file with the one just
-built (`[[rebuilt]]` in signoff/aboyne_obe.toml, signoff/aboyne_obe_eco.toml and
-signoff/aboyne_obe_eco2.toml),
+built (`[[rebuilt]]` in signoff/aboyne_obe.toml, signoff/aboyne_obe_eco.toml,
+signoff/aboyne_obe_eco2.toml and signoff/aboyne_obe_fast.toml),
 so a copy here that no longer matches its layout fails the run. To renew them
 after a layout change, copy the built files over these.
 
