@@ -184,3 +184,19 @@ ci-function-fast: $(FAST_DESIGNS) $(ECO2_DESIGNS)
 	  signoff run signoff/aboyne_obe_fast.toml --only lock,design,bench --out build/ci/aboyne_obe_fast && \
 	  signoff run signoff/obe_slice_fast.toml --only lock,design,bench --out build/ci/obe_slice_fast; \
 	fi
+
+# Worst setup at SS and hold at FF of the register files' read side and
+# write side, on the routed grade slice
+SIDES_DIR = build/checks_fast/macro_sides
+
+.PHONY: report-macro-sides-fast
+report-macro-sides-fast:
+	@mkdir -p $(SIDES_DIR)
+	CHECK_DB=$(FAST_SLICE_LAYOUT)/final/obe_slice.odb CHECK_SPEF=$(SIDES_DIR)/obe_slice.spef $(PNR_RUN) -log $(SIDES_DIR)/extract.log \
+		checks/extract.tcl > /dev/null
+	for corner in SS FF; do \
+	  SIDES_CORNER=$$corner SIDES_DB=$(FAST_SLICE_LAYOUT)/final/obe_slice.odb SIDES_SPEF=$(SIDES_DIR)/obe_slice.spef \
+	  SIDES_SDC=$(FAST_SLICE_SDC) SIDES_OUT=$(SIDES_DIR)/sides_$$corner.txt $(PNR_RUN) -log $(SIDES_DIR)/sides_$$corner.log \
+	    checks/macro_sides.tcl > /dev/null || { tail -3 $(SIDES_DIR)/sides_$$corner.log; exit 1; }; \
+	done
+	@cat $(SIDES_DIR)/sides_SS.txt $(SIDES_DIR)/sides_FF.txt
