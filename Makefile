@@ -82,11 +82,11 @@ ci-sims: stitch-slice
 	$(MAKE) --no-print-directory check-xprop-rtl check-xprop-bad check-clamp-reserve-bad check-flow-asserts-bad \
 	  check-flow-asserts-eco
 
-# Whole sign-off of every level of both revisions, from the routed databases
-# and GDS that the layout stages rebuild when their inputs change, then the
-# project's own checks with their bad cases. The two revisions run side by
-# side as two lanes, each slice before its top, because a top's run reads its
-# slice's report from build/signoff_full. Every step runs even when an earlier
+# Whole sign-off of every level of the three revisions and the grade, from
+# the routed databases and GDS that the layout stages rebuild when their
+# inputs change, then the project's own checks with their bad cases. The
+# four designs run side by side as four lanes, each slice before its top,
+# because a top's run reads its slice's report from build/signoff_full. Every step runs even when an earlier
 # one failed, and the last line counts them. SIGNOFF_FLAGS (--record,
 # --release) goes to every run; --record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -126,11 +126,10 @@ for log in $(SIGNOFF_LOGS)/*.log; do echo "== signoff $$(basename $$log .log)"; 
 endef
 
 .PHONY: signoff-base
-# The grade's lane starts once the base's has ended, so that no more than
-# three runs share the memory.
 signoff: gds-slice views-slice gds-top views-top eco-slice eco-top eco2-slice eco2-top fast-top
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@{ $(call signoff_lane,obe_slice aboyne_obe,base); $(call signoff_lane,obe_slice_fast aboyne_obe_fast,fast); } & \
+	@{ $(call signoff_lane,obe_slice aboyne_obe,base); } & \
+	{ $(call signoff_lane,obe_slice_fast aboyne_obe_fast,fast); } & \
 	{ $(call signoff_lane,obe_slice_eco aboyne_obe_eco,eco); } & \
 	{ $(call signoff_lane,obe_slice_eco2 aboyne_obe_eco2,eco2); } & \
 	wait
