@@ -204,9 +204,14 @@ $(PORT_HOLD_OUT)/obe_slice.spef: $(PORT_HOLD_OUT)/obe_slice.sha256
 	CHECK_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SPEF=$@ $(CHECK_RUN) checks/extract.tcl \
 		> $(PORT_HOLD_OUT)/extract_obe_slice.log 2>&1 || { tail -3 $(PORT_HOLD_OUT)/extract_obe_slice.log; exit 1; }
 
+# Sign-off's extraction of each level at one corner, where sign-off has run.
+# The top and the slice alone read it, and flat reads the extraction above.
+port_signoff_spef = $(wildcard $(dir $(CHECK_$(1)_REPORT))parasitics/$(2).spef)
+
 # inputs of the readings at one corner
 port_reading_inputs = $(CHECK_TOP)/aboyne_obe.v $(CHECK_SLICE)/obe_slice.v $(PORT_HOLD_VIEWS)/obe_slice.lef \
-	$(PORT_HOLD_VIEWS)/obe_slice_$(1).lib checks/port_hold.tcl flow/common/platform.tcl \
+	$(PORT_HOLD_VIEWS)/obe_slice_$(1).lib $(call port_signoff_spef,TOP,$(1)) $(call port_signoff_spef,SLICE,$(1)) \
+	checks/port_hold.tcl flow/common/platform.tcl \
 	$(CHECK_TOP_FUNC_SDC) constraints/aboyne_obe_shift.sdc $(CHECK_SLICE_FUNC_SDC) \
 	constraints/obe_slice_shift.sdc
 
@@ -219,6 +224,7 @@ define port_session
 	CHECK_SLICE_DB=$(CHECK_SLICE)/obe_slice.odb CHECK_SLICE_NETLIST=$(CHECK_SLICE)/obe_slice.v \
 	CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) CHECK_TOP_SPEF=$(PORT_HOLD_OUT)/aboyne_obe.spef \
 	CHECK_SLICE_SPEF=$(PORT_HOLD_OUT)/obe_slice.spef CHECK_READING=$@ \
+	CHECK_TOP_SIGNOFF_SPEF=$(call port_signoff_spef,TOP,$(1)) CHECK_SLICE_SIGNOFF_SPEF=$(call port_signoff_spef,SLICE,$(1)) \
 		$(CHECK_RUN) checks/port_hold.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
 endef
 
