@@ -12,6 +12,18 @@ if {$delay ni {min max}} {
 }
 set check [dict get {min hold max setup} $delay]
 
+# parasitics of a level alone
+# The top and the slice alone read sign-off's own extraction of the level
+# where there is one, so that they read what sign-off's runs read. On release
+# 1.2's top the project's extraction read scan_out[10] 9.6 ps better.
+proc alone_spef {level} {
+  set name CHECK_[string toupper $level]_SIGNOFF_SPEF
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $::env(CHECK_[string toupper $level]_SPEF)
+}
+
 # design of the side
 # The top alone sees each slice through its routed timing view, so the slice
 # is a macro there and its copies are instances of one Liberty cell.
@@ -30,7 +42,7 @@ switch -- $side {
     if {$mode eq "func" && [info exists ::env(CHECK_TOP_FUNC_SDC)]} {
       set sdc $::env(CHECK_TOP_FUNC_SDC)
     }
-    set spefs [list {} $::env(CHECK_TOP_SPEF)]
+    set spefs [list {} [alone_spef top]]
     foreach cell [get_cells -filter "ref_name == obe_slice" *] {
       lappend slices [get_full_name $cell]
     }
@@ -67,7 +79,7 @@ switch -- $side {
     if {$mode eq "func" && [info exists ::env(CHECK_SLICE_FUNC_SDC)]} {
       set sdc $::env(CHECK_SLICE_FUNC_SDC)
     }
-    set spefs [list {} $::env(CHECK_SLICE_SPEF)]
+    set spefs [list {} [alone_spef slice]]
   }
   default {
     puts "port $check: no side $side, only top, flat or slice"
@@ -107,8 +119,9 @@ if {$check eq "setup"} {
 puts $reading $header
 
 # annotation
-# Only a driver whose net has a load counts. The routed netlists keep some
-# unused adder outputs on nets of their own.
+# Only a driver whose net has a load counts, a port as well. The routed
+# netlists keep some unused adder outputs on nets of their own, and sign-off's
+# extraction leaves out the nets of unused input ports.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   puts "port $check: no annotation count in: $annotation"
@@ -120,7 +133,15 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} {
+  set port [get_ports -quiet $name]
+  if {[llength $pin] == 1} {
+    set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] - 1}]
+  } elseif {[llength $port] == 1} {
+    set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]
+  } else {
+    set loads 1
+  }
+  if {$loads > 0} {
     incr loaded
   }
 }
@@ -180,6 +201,42 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+# budgets against their reference register, as sign-off times them
+# Sign-off's timer takes a budget's reference register at the check's own
+# side, late for setup and early for hold, and credits no clock path that the
+# register shares with the path. The layout steps and flat timing take it at
+# the other side and credit the shared path, which read release 1.2's
+# scan_out[10] 44 ps worse in the top alone. So on the top and slice sides
+# each such budget is set again against its clock alone, moved by the
+# register's own arrival, and flat keeps the layout steps' reading.
+if {$side ne "flat"} {
+  set handle [open $applied]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^{}\s]+)\}\] \[get_ports \{([^{}\s]+)\}\]$} \
+        $line -> direction value options reference port]} {
+      continue
+    }
+    if {![regexp -- {-clock \[get_clocks \{(\S+)\}\]} $options -> clock]} {
+      puts "port $check: no clock in the delay of $port in $applied: $line"
+      exit 1
+    }
+    set edge [expr {[regexp -- {-clock_fall\M} $options] ? "-clock_fall" : ""}]
+    foreach side_of_check {min max} {
+      if {[regexp -- "-$side_of_check\\M" $options] || ![regexp -- {-(min|max)\M} $options]} {
+        set arrival [get_property [get_pins $reference] arrival_${side_of_check}_rise]
+        if {![string is double -strict $arrival]} {
+          puts "port $check: no clock arrival at the reference $reference of $port"
+          exit 1
+        }
+        set moved [expr {$direction eq "output" ? $value - $arrival : $value + $arrival}]
+        set_${direction}_delay -clock $clock {*}$edge -$side_of_check $moved [get_ports $port]
+      }
+    }
+  }
+}
 
 proc budget {port direction} {
   set key [list $port $direction $::delay]

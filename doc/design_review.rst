@@ -621,3 +621,69 @@ unchanged in release 1.1.
        clamping execute in the cycle before, in and after the clear's cycle.
        Each case must be hit in every slice.
      - ``make check-clear-asserts-eco2`` and its bad case (in CI)
+
+1.15 GHz grade review
+---------------------
+
+The plan for the 1.15 GHz grade was read before its layout, with the
+specification and the measured paths of release 1.2.1 at hand. These rows
+keep the identifiers of the plan's review, and each names the case and the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The second revision's accumulate loop with the clamp read +1.1 ps
+       flat at 1.06 GHz, so -72.9 ps at 0.869 ns, while the plan listed its
+       slice-alone figure of +16.6 ps. A slice that meets its own limits
+       exactly reads about 15.5 ps less flat.
+     - major
+     - The path classes are judged flat. The 15.5 ps were measured first:
+       8.9 ps came from the own checks' extraction of a database without
+       layer resistances, which now takes the platform's values, and 6.0
+       ps from the layout tool's extraction reading worse than sign-off's.
+       Flat and alone then read the slice's internal paths alike, so the
+       slice's layout steps carry no difference of their own. The grade's
+       floorplan removes most of the band's overflow before thresholds are
+       spent. A restructure of the loop stays the fallback and was not
+       needed.
+     - run records "Timing gaps" and "Release 1.3"; ``make
+       check-path-classes`` (flat, at placement and at global route);
+       ``make check-flat-timing`` of the grade
+   * - R19
+     - 0.74% against 0.9% left the slice 18% of room and 1.95% against
+       2.1% left the top 7%. Scaling by the clock treats all power as
+       switching, while SLVT raises leakage.
+     - minor
+     - The split is 0.82% and 2.18%. The grade's drop is measured with its
+       thresholds as built, and its leakage at SS is reported beside it.
+     - sign-off's ``ir`` check of both grade levels, ``make
+       check-ir-split`` with the grade's shares, ``make
+       check-cell-origin-fast``
+   * - R20
+     - In ``func`` the scan outputs carry nothing, yet the chain ends to
+       ``scan_out`` had to gain 39 ps at 0.869 ns.
+     - minor
+     - None to the plan. The top's port budget covers every core-clock
+       port in ``func``, scan ports included, and the scan outputs stay
+       timed with no exception. The chain ends stand on the flop nearest
+       each port, and the top buffers its wire.
+     - ``make check-port-setup`` (pass-through table) and ``make
+       check-flat-timing`` of the grade on ``scan_out[15:0]``
+   * - R21
+     - The plan's pipeline section describes an occupancy map of one bit a
+       level, while the lever's reason speaks of two saturated bits.
+     - minor
+     - The reason cites the specification's count map: two saturated bits
+       for each of the 2,048 levels cover the two operations in flight
+       between lookup and update. A third would need a third bit for every
+       level, about 2,000 flops a slice. The grade adds no stage.
+     - no RTL change in the grade (``make ci-function-fast`` compares its
+       sources with the second revision's)

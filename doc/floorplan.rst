@@ -84,6 +84,24 @@ accumulate registers' centre, in x and in y, 198 um2 are free, where the ECO's
 200 cells need about 30 um2 (0.15 um2 a cell) and the check asks for twice
 that.
 
+In the 1.15 GHz grade the macro columns stand flush with the core's east
+edge, with the same pitch, rows and orientations:
+
+======== ======== ============= ================================ ========
+Row      Orient   Instruments   x (um)                           y (um)
+======== ======== ============= ================================ ========
+north    R0       4, 5, 6, 7    66.044, 87.644, 109.244, 130.844 62.784
+south    MX       0, 1, 2, 3    66.044, 87.644, 109.244, 130.844 1.08
+======== ======== ============= ================================ ========
+
+West of the first column then lies 65 um of rows, which the occupancy map
+fills alone, and the last column ends 0.44 um inside the core. The level
+pipe, the trigger logic and the configuration registers take the channels
+between the columns and the band. The base's layout put the map in the
+west region and the first two channels, so that its own wires crossed the
+columns through the band, and that was most of the global route overflow
+there (run record "Grade slice, global route overflow at its cause").
+
 Pins
 ~~~~
 

@@ -981,3 +981,101 @@ from the base layout to the ECO layout, and the base must keep at least that
 much there (``make check-clamp-eco``). The changed revision has its own
 sign-off configuration with the same limits and a table of the frozen
 objects.
+
+1.15 GHz grade
+--------------
+
+The grade is the same block offered in a faster bin. Its core clock ``clk``
+runs at 0.869 ns (1.151 GHz) in ``func``, and everything else is as stated
+above: the uncertainties, the 5% derate, the corners, the port delays of
+425 and 470 ps, the register port at 40% of ``reg_clk``, scan shift at
+10 ns, the SLVT, insertion, skew, utilization, channel and layer limits, and
+one message a cycle. Its function is the second ECO revision's (the clamp,
+the sticky ``CLAMPED`` and its write-one-to-clear), built in from synthesis
+with no ECO stage. The sources are the base's with the clamp and clear
+patches applied to a copy (``make fast-tree``). The grade needs no RTL
+change of its own, so its sources equal the second revision's file for file.
+The levels are ``obe_slice_fast`` and ``aboyne_obe_fast``, with the base's
+die, pin sides and pin positions at the top and the base's die at the slice.
+
+Slice port budgets at 0.869 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period falls by 74 ps, and we take all of it from the slice's side of
+its ports. The slice keeps its budgets of 0.40 ns outside on both sides:
+
+- Inputs. The slice now has 0.869 - 0.028 - 0.40 = 0.441 ns from its pin to
+  its first register, against about 105 ps that it needs (buffer, 20 um of
+  wire, setup and its offset from the mean). The grade's routed slice alone
+  reads its worst functional input pin at +237 ps. The top keeps its
+  0.40 ns, of which its wire and repeater take about 300 ps as planned.
+- Outputs. The same holds in reverse: the slice's last register and output
+  buffer take about 150 ps of its 0.441 ns, and the top keeps 0.40 ns for
+  its 200 um wire, setup, derate and clock divergence (about 210 ps).
+- Scan outputs. ``scan_out[15:0]`` of the top are a slice's chain ends with
+  only the top's wire between. Their budget outside the slice is the top's
+  470 ps, plus the top's wire and buffer after its repair, plus the offset
+  of flat timing's reference register, which sits earlier than the slice's
+  own. None of these shortens with the clock, so the slice keeps 550 ps. It
+  then has 0.869 - 0.028 - 0.55 = 0.291 ns from its mean clock to the pin,
+  and the grade's chain ends (each on the flop nearest its port) read at
+  least +78 ps there. The top's wires to these ports measure 64 to 93 ps
+  at SS on the grade's layout, and flat timing reads the worst of them at
+  +67 ps. The scan outputs stay timed in ``func`` with no exception.
+
+Flat timing reads the top's own core-clock outputs about 28 ps worse than
+the top alone, because the budgets count from the mean clock arrival over
+every register and the slices' registers arrive about 30 ps before the
+top's (455 and 487 ps at SS). The top's layout steps therefore time
+``feed_tready``, ``trig_valid`` and ``trig_data`` with 40 ps more, and give
+``rst_n`` 15 ps more hold, on top of the margins of the base. The slice's
+internal paths read the same flat as alone, once both extractions carry the
+layers' resistances, so the slice's layout steps keep the base's repair
+targets (run record "Timing gaps between sign-off and the own sessions").
+
+Latency of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline is the base's, edge for edge, so the grade keeps 16 cycles
+and gains in time.
+
+============================================== ======== ========= =========
+Stage group                                    Cycles   0.943 ns  0.869 ns
+============================================== ======== ========= =========
+feed register                                  0        0         0
+parse, bank check and issue                    2        1.886     1.738
+table read, read data, operation forming       3        2.829     2.607
+dispatcher queue bypass                        1        0.943     0.869
+slice, ingress register to trigger port        8        7.544     6.952
+top boundary register, merge, output register  2        1.886     1.738
+total                                          16       15.088    13.904
+limit                                          18       16.974    15.642
+============================================== ======== ========= =========
+
+IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The macros' power scales with the clock: 4.34 mW a register file and
+6.51 mW a table macro are added to the Liberty's figures. At 1.06 GHz the
+drop measured 0.68% in the slice and 1.80% at the top. Scaled by the clock
+ratio of 1.085 that gives 0.74% and 1.95%, so the grade shares its 3% as
+0.82% in the slice and 2.18% at the top, about 11% of room at each level.
+That scaling treats all power as switching, and the SLVT cells that the
+grade adds raise leakage, so the grade's drop is measured with its
+thresholds as built and its leakage at SS is reported beside it (README).
+
+Slice floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's slice keeps the base's die, rows, grid and pin sides. Its macro
+columns stand flush with the east edge of the core, so that the occupancy
+map fills one region west of them and its wires no longer cross the
+columns through the band (run record "Grade slice, global route overflow
+at its cause"). The level pipe, the trigger logic and the configuration
+registers take the pin channels and the band between the columns. The
+register files' clock pins hang on the register tree at the registers'
+median arrival, as in the base, because the read side and the write side
+of the register files read within 1 ps of each other at SS (+25.6 and
++24.6 ps, ``make report-macro-sides-fast``), so a shift of their clock
+would gain nothing. Their hold at FF reads +208.6 ps on the read side and
++18.0 ps on the write side.

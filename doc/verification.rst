@@ -801,7 +801,35 @@ Target                      Inputs                                              
 
 Other inputs can be named on the command line (``CHECK_TOP``, ``CHECK_SLICE``,
 ``CHECK_FLOORPLAN_DB``, ``CHECK_TOP_DEF``, ``CHECK_SLICE_LEF``,
-``CHECK_TOP_REPORT``, ``CHECK_SLICE_REPORT``, ``FLAT_LIMITS``).
+``CHECK_TOP_REPORT``, ``CHECK_SLICE_REPORT``, ``FLAT_LIMITS``, ``CHECK_TOP_FUNC_SDC``,
+``CHECK_SLICE_FUNC_SDC``, ``IR_TOP_LIMITS``, ``IR_SLICE_LIMITS``).
+
+The 1.15 GHz grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's own checks (``FAST_CHECKS`` in ``tools/fast.mk``) run the same
+checks on ``build/obe_slice_fast`` and ``build/aboyne_obe_fast`` with the
+grade's functional constraints, its limits (the clock at 0.869 ns in flat
+timing) and its IR shares of 0.82% and 2.18%, and write to
+``build/checks_fast``. Three more belong to the grade:
+
+- ``check-path-classes`` times the plan's five path classes (the
+  accumulate loop with the clamp, the trigger compare, the clamp into the
+  overflow counter, the top's order-table forming and the chain ends to
+  ``scan_out``) and reports the worst setup slack of each at SS, on one
+  level's database at any stage or flat on both routed levels. A class whose
+  patterns match no register or port fails the check, and
+  ``check-path-classes-bad`` shows that on a pattern that names no register.
+- ``check-cell-origin-fast`` counts the grade's placed cells by origin and
+  threshold, with leakage at SS and FF.
+- ``equiv-slice-fast`` proves the routed grade slice equal to its RTL.
+
+The grade's RTL is the second revision's, file for file, so its bench,
+coverage and mutants are those of the second revision's copy, which CI runs
+as ``ci-function-eco2``. ``ci-function-fast`` compares the two copies of the
+sources and runs the bench at both grade levels only if they differ. The
+whole sign-off run of each grade level runs the bench again at the grade's
+clock.
 
 Bad cases
 ~~~~~~~~~

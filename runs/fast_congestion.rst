@@ -12,9 +12,9 @@ that trial):
 
 ::
 
-  band             column 1                   M2+M4 (H)      59.56   33.60   67.92   61.70     308    617  43.6%     6
-  band             column 0                   M2+M4 (H)      37.96   33.60   46.32   61.70     324    545  38.5%     6
-  congestion report build/trial/control/groute/congestion.rpt: 806 entries, 1415 tracks over the adjusted capacity
+  band             column 0                   M2+M4 (H)      37.96   33.60   46.32   61.70     516   1000  43.2%     7
+  band             column 1                   M2+M4 (H)      59.56   33.60   67.92   61.70     403    794  34.3%     6
+  congestion report build/trial/control/groute/congestion.rpt: 1116 entries, 2315 tracks over the adjusted capacity
 
 Cause
 -----
@@ -47,26 +47,25 @@ already used that reserve and ended with no violation.
 ========================================== ======== ======= ========= ======
 Run (grade netlist, global route step)     entries  tracks  setup ps  SLVT
 ========================================== ======== ======= ========= ======
-base floorplan                             806      1,415   +11.8     12.3%
-macro columns flush east, as built         11       14      +29.8     8.6%
+base floorplan                             1,116    2,315   -7.1      12.5%
+macro columns flush east, as built         6        8       +22.4     6.8%
 ========================================== ======== ======= ========= ======
 
-The setup column is the step's own reading after its repair, and both runs
-carry the grade's settings otherwise (setup margin 16 ps). Detailed routing
-of the built layout ends with 0 violations.
+The setup column is the step's own reading after its repair, with the
+base's repair targets in both runs. Detailed routing of the built layout
+ends with 0 violations, and it reads setup +23.7 ps after the routed
+leakage recovery with 1.7% of the cells SLVT.
 
 Trials
 ------
 
 The trials below ran through global route from the grade's netlist in
 folders of their own (``SLICE_FAST_TRIAL`` names a file of settings read
-last), before the grade's setup margin of 16 ps was set, so their slacks
-compare only with each other.
+last), with the base's repair targets.
 
 ================================================== ======== ========= ======
 Trial                                              entries  setup ps  SLVT
 ================================================== ======== ========= ======
-base floorplan (west share 0.5)                    1,116    -7.1      12.5%
 west share 0.0, columns flush west                 83       +14.3     8.5%
 west share 0.75                                    206      -103.9    11.0%
 west share 0.9                                     48       -38.0     10.5%
@@ -94,9 +93,12 @@ accumulate loop and costs it setup.
 Unchecked
 ---------
 
-The global route overflow is not zero. The built layout keeps 11 entries of
-one to three tracks, at the channel mouths of columns 1 and 2 and in the
-band over column 2. The counts move by tens of entries between placements
+The global route overflow is not zero. The built layout keeps 6 entries of
+one or two tracks, at the channel mouths of columns 1 and 2 (vertical) and
+in the band over column 2. The router reports that each of them still has
+free tracks, so they lie in its reserve: ``GRT-9010 8 gcell edges exceed
+the adjusted capacity by 8 tracks; all have free tracks``. A global route
+with 100 rounds of rip-up instead of its early end kept the same count. The counts move by tens of entries between placements
 that differ only slightly, so the table ranks the fixes roughly. No trial
 but the built one was routed in detail, except the 15% reserve with M3
 (0 violations).

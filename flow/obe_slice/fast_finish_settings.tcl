@@ -1,10 +1,5 @@
 # Book slice, 1.15 GHz grade: what differs from the base from the clock tree on
 
-# Leakage takes setup slack only beyond the flat difference and 4 ps more,
-# so that the recovery on global routes does not take back what the repair
-# above the margin gave.
-set recover_margin_routed 20
-
 # routing
 # The band's horizontal tracks on M2 and M4 are the only crossing past the
 # macro columns. The global router keeps 15% of them in reserve there, not

@@ -17,11 +17,10 @@ foreach name {netlist build_dir} {
 # overflowed edges at global route, runs/fast_congestion.rst).
 set west_share 1.0
 
-# placement
-# The slice's internal paths read worse flat, under the top's clock tree,
-# than alone, so repair before the tree and on global routes aims above zero
-# by the measured difference (runs/timing_gaps.rst).
-set setup_margin 16
+# The repair targets stay the base's. Flat timing reads the slice's internal
+# paths as the slice alone does, to 0.01 ps, once both extractions carry the
+# layers' resistances (runs/timing_gaps.rst), so the slice's steps carry no
+# flat difference of their own.
 
 # A trial run names a file of its own settings, read last.
 if {[info exists ::env(SLICE_FAST_TRIAL)]} {
