@@ -5,8 +5,10 @@ The chip takes ``aboyne_obe`` as one hard block. The block holds the four
 order-table macros and four placed copies of the hardened slice
 ``obe_slice``, which the chip never sees on its own. It runs on ``clk`` at
 0.943 ns and ``reg_clk`` at 4.0 ns from one 0.63 V supply (VDD and VSS).
+The 1.15 GHz grade runs ``clk`` at 0.869 ns (below).
 ``make handoff`` collects what the chip needs in ``build/handoff``, one
-folder for each revision (``base``, ``eco`` and ``eco2``) and in it one for each level:
+folder for each revision and the grade (``base``, ``eco``, ``eco2`` and
+``fast``) and in it one for each level:
 the GDS, DEF, routed database and netlist, the abstract LEF, Liberty and SPEF
 at SS, TT and FF, the constraints of both modes, and the whole sign-off
 run's report with its setup, hold, slew, capacitance and period reports for
@@ -343,22 +345,53 @@ op_data[1:0]"). Both levels keep spare cells for later metal-only fixes
 (floorplan document, "Spare cells"), and the second ECO revision uses nine
 of the slice's.
 
+The 1.15 GHz grade
+------------------
+
+The grade ``aboyne_obe_fast`` is the same block in a faster bin, built
+afresh from synthesis with the second ECO revision's function. The chip's
+floorplan takes either grade: the die, the pin sides and every pin position
+of the top are the base's, and so are the supply pins, the bumps and the
+register map. Inside the block the slices' macros stand further east and
+the slice's pins have moved along their edges, which the chip never sees.
+
+============================== ============================ ============================
+Item                           Second ECO revision          1.15 GHz grade
+============================== ============================ ============================
+``clk``                        0.943 ns (1.06 GHz)          0.869 ns (1.151 GHz)
+``reg_clk``, scan shift        4.0 ns, 10 ns                as the revision
+port delays outside the block  425 ps in, 470 ps out        as the revision
+function and registers         clamp, ``CLAMPED`` W1C       as the revision
+latency, feed word to record   16 cycles, 15.09 ns          16 cycles, 13.90 ns
+macro power, each              4.0 and 6.0 mW               4.34 and 6.51 mW
+IR drop share, slice and top   1% and 2%                    0.82% and 2.18%
+hand-off folder                ``build/handoff/eco2``       ``build/handoff/fast``
+============================== ============================ ============================
+
+The grade's power, leakage and IR figures are given under "Sign-off
+figures". Its timing views are written at its own clock, so the chip must
+take the grade's Liberty for a 1.15 GHz part. The constraints of the
+grade's function mode are ``constraints/aboyne_obe_fast_func.sdc``, and its
+shift mode uses the base's.
+
 Rebuilding
 ----------
 
-Both revisions are rebuilt from the repository with make. Synthesis and
+Every revision and the grade are rebuilt from the repository with make. Synthesis and
 layout steps run again only when their inputs change.
 
 ========================= ==========================================================
 Target                    Result
 ========================= ==========================================================
 ``make synth``            both levels synthesized
-``make signoff``          all three revisions laid out to GDS with their views, the
-                          whole sign-off run of all six levels and the project's
+``make signoff``          all three revisions and the grade laid out to GDS with
+                          their views, the whole sign-off run of all eight levels
+                          and the project's
                           own checks of each (``SIGNOFF_FLAGS=--record`` records
                           the figures, ``--release`` applies the release bars)
-``make handoff``          the hand-off folders of the three revisions,
-                          ``build/handoff/base``, ``eco`` and ``eco2``, each with its
+``make handoff``          the hand-off folders of the three revisions and the
+                          grade, ``build/handoff/base``, ``eco``, ``eco2`` and
+                          ``fast``, each with its
                           levels' files and the timing and IR reports of their
                           whole sign-off runs
 ``make handoff-eco``      the ECO revision's folder alone (``handoff-eco2`` the second's)
@@ -371,6 +404,10 @@ Target                    Result
 ``make eco2-tree``        a copy of the sources with the second ECO's patches too
 ``make eco2-slice``       the second ECO slice, in metal only on the first ECO slice
 ``make eco2-top``         the top with the second ECO slice, its own layout unchanged
+``make fast-tree``        the grade's copy of the sources
+``make fast-top``         both grade levels synthesized at 0.869 ns and laid out
+``make signoff-fast``     the grade's part of ``make signoff`` alone
+``make handoff-fast``     the grade's hand-off folder alone
 ========================= ==========================================================
 
 Sign-off figures

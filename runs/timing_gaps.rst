@@ -207,12 +207,13 @@ Sign-off's ``obe_slice_eco2`` ``timing/func/SS/setup.rpt``::
                        0.0166   slack (MET)
 
 The flat session is the wrong one here, and the fault is in the database
-that it extracts. The fix sets the platform's values before ``write_db`` in
-the second ECO's final stage and makes ``checks/extract.tcl`` refuse a
-database without resistance on M1 to M7. It is kept as a patch apart from the
-port session's. A database written that way from the second ECO's DEF gave
-+10.04 ps in flat, and the base slice's extraction with the refusing script
-came out the same size as before.
+that it extracts. The second ECO's final stage is a released script and
+stays as it is, so the fix is in ``checks/extract.tcl``: a database without
+layer resistances gets the values that the layout stages set, in the
+Liberty's units, and a layer still without one fails the extraction. On the
+second ECO slice of release 1.2.1 that extraction gives the base's values
+(M1 1.2675, M2 0.8322 ohm a square and so on), and on the grade's slice,
+whose database carries them, the SPEF is byte for byte the same as before.
 
 Margin for the 0.869 ns grade
 -----------------------------
@@ -222,8 +223,8 @@ when both read the same extraction. So the slice's layout steps need no setup
 margin on internal paths for flat timing beyond their own routed, extracted
 reading, which here equalled flat's (+10.0 against +10.04 ps). Sign-off's
 slice alone reads this path 6.6 ps better than both, so it is not the binding
-one either. The 15.5 ps is therefore not a figure to carry in the grade's
-routed recovery margin. The margin stays at zero only under these conditions.
+one either. The grade's slice therefore keeps the base's repair targets. The
+margin stays at zero only under these conditions.
 
 - Flat timing credits the shared clock path. The top's trunk spread (31.4 ps
   at SS) grows with the trunk's latency, not with the period, and only that
@@ -254,11 +255,12 @@ Unchecked
   state-dependent arcs. The port readings are not affected.
 - Why the layout tool's extraction and sign-off's differ by 6.0 ps on the
   accumulate loop was traced only stage by stage, not to the shapes.
-- The extraction fix changes the second ECO's final stage, which was not
-  run. Its effect was checked on a database written from that stage's DEF with
-  the platform's values. Neither patch is applied, and the readings and flat
-  figures of the release were not regenerated.
-- No layout of the 0.869 ns grade was timed. The margin above rests on the
-  second ECO path of release 1.2.1 only.
-- Whether sign-off's lenient use of the reference register should be raised
-  with the sign-off owners was not decided.
+- The second ECO's routed database, which the hand-off carries, still has
+  no layer resistances, because its final stage is left as released.
+  Sign-off reads the DEF and is not affected.
+- The readings of this record were taken on the releases' record builds.
+  The figures of release 1.3 come from its own record run (run record
+  "Release 1.3").
+- On the grade's layout, ``make check-path-classes`` read the accumulate
+  loop, the trigger compare and the clamp into the overflow counter the same
+  flat as alone, which agrees with the margin of zero above.
