@@ -22,9 +22,24 @@ proc bare_layers {} {
   }
   return $bare
 }
+# The platform's values are kilohm and femtofarad a micron of wire and kilohm
+# a cut, and the database keeps ohm a square, picofarad a square micron and
+# ohm a cut. Its set_layer_rc is not sourced here, because a Liberty read
+# only for its units moved the extraction of a database that had them too.
 if {[llength [bare_layers]]} {
-  read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*] 0]
-  source $platform_dir/setRC.tcl
+  set tech [ord::get_db_tech]
+  set handle [open $platform_dir/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> name resistance capacitance]} {
+      set layer [$tech findLayer $name]
+      set width [expr {double([$layer getWidth]) / [$tech getDbUnitsPerMicron]}]
+      $layer setResistance [expr {$resistance * 1000.0 * $width}]
+      $layer setCapacitance [expr {$capacitance / $width / 1000.0}]
+    } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> name resistance]} {
+      [$tech findLayer $name] setResistance [expr {$resistance * 1000.0}]
+    }
+  }
+  close $handle
   puts "extract: the platform's layer values set in $database, which had none"
 }
 if {[llength [bare_layers]]} {

@@ -44,6 +44,21 @@ aboyne_obe_eco2,setup_slack_ns,0.044039
 aboyne_obe_eco2,synth_cells,9810
 aboyne_obe_eco2,timed_endpoints,18870
 aboyne_obe_eco2,wire_length_um,238741
+aboyne_obe_fast,bench_accepted_per_kcycle,1000
+aboyne_obe_fast,bench_latency_cycles,16
+aboyne_obe_fast,cell_area_um2,2422.82
+aboyne_obe_fast,core_area_um2,101181
+aboyne_obe_fast,die_area_um2,102654
+aboyne_obe_fast,excepted_endpoints,332
+aboyne_obe_fast,exceptions,16
+aboyne_obe_fast,hold_slack_ns,0.005052
+aboyne_obe_fast,max_delays_ns,14.869
+aboyne_obe_fast,period_ns,0.869
+aboyne_obe_fast,power_mw,402.586
+aboyne_obe_fast,setup_slack_ns,0.050856
+aboyne_obe_fast,synth_cells,9517
+aboyne_obe_fast,timed_endpoints,18870
+aboyne_obe_fast,wire_length_um,234913
 obe_slice,bench_accepted_per_kcycle,1000
 obe_slice,bench_latency_cycles,16
 obe_slice,cell_area_um2,5222.31
@@ -87,3 +102,17 @@ obe_slice_eco2,setup_slack_ns,0.016619
 obe_slice_eco2,synth_cells,24563
 obe_slice_eco2,timed_endpoints,37102
 obe_slice_eco2,wire_length_um,279825
+obe_slice_fast,bench_accepted_per_kcycle,1000
+obe_slice_fast,bench_latency_cycles,16
+obe_slice_fast,cell_area_um2,5257.74
+obe_slice_fast,core_area_um2,13206.5
+obe_slice_fast,die_area_um2,13716.4
+obe_slice_fast,excepted_endpoints,0
+obe_slice_fast,exceptions,4
+obe_slice_fast,hold_slack_ns,0.003554
+obe_slice_fast,period_ns,0.869
+obe_slice_fast,power_mw,89.3961
+obe_slice_fast,setup_slack_ns,0.029796
+obe_slice_fast,synth_cells,24252
+obe_slice_fast,timed_endpoints,37102
+obe_slice_fast,wire_length_um,236489
