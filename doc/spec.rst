@@ -1007,11 +1007,13 @@ its ports. The slice keeps its budgets of 0.40 ns outside on both sides:
 - Inputs. The slice now has 0.869 - 0.028 - 0.40 = 0.441 ns from its pin to
   its first register, against about 105 ps that it needs (buffer, 20 um of
   wire, setup and its offset from the mean). The grade's routed slice alone
-  reads its worst functional input pin at +237 ps. The top keeps its
-  0.40 ns, of which its wire and repeater take about 300 ps as planned.
+  reads its worst functional input pin (``op_data[42]``) at +172 ps. The
+  top keeps its 0.40 ns, of which its wire and repeater take about 300 ps
+  as planned.
 - Outputs. The same holds in reverse: the slice's last register and output
-  buffer take about 150 ps of its 0.441 ns, and the top keeps 0.40 ns for
-  its 200 um wire, setup, derate and clock divergence (about 210 ps).
+  buffer take about 150 ps of its 0.441 ns (its worst output pin,
+  ``cfg_rdata[6]``, reads +127 ps alone), and the top keeps 0.40 ns for its
+  200 um wire, setup, derate and clock divergence (about 210 ps).
 - Scan outputs. ``scan_out[15:0]`` of the top are a slice's chain ends with
   only the top's wire between. Their budget outside the slice is the top's
   470 ps, plus the top's wire and buffer after its repair, plus the offset
@@ -1019,14 +1021,15 @@ its ports. The slice keeps its budgets of 0.40 ns outside on both sides:
   own. None of these shortens with the clock, so the slice keeps 550 ps. It
   then has 0.869 - 0.028 - 0.55 = 0.291 ns from its mean clock to the pin,
   and the grade's chain ends (each on the flop nearest its port) read at
-  least +78 ps there. The top's wires to these ports measure 64 to 93 ps
+  least +119 ps there. The top's wires to these ports measure 55 to 69 ps
   at SS on the grade's layout, and flat timing reads the worst of them at
-  +67 ps. The scan outputs stay timed in ``func`` with no exception.
+  +88 ps. The scan outputs stay timed in ``func`` with no exception.
 
-Flat timing reads the top's own core-clock outputs about 28 ps worse than
-the top alone, because the budgets count from the mean clock arrival over
-every register and the slices' registers arrive about 30 ps before the
-top's (455 and 487 ps at SS). The top's layout steps therefore time
+On the grade's first layout flat timing read the top's own core-clock
+outputs 28 ps worse than the layout steps' top alone, because the budgets
+count from the mean clock arrival over every register and the slices'
+registers arrived about 30 ps before the top's (455 and 487 ps at SS). The
+top's layout steps therefore time
 ``feed_tready``, ``trig_valid`` and ``trig_data`` with 40 ps more, and give
 ``rst_n`` 15 ps more hold, on top of the margins of the base. The slice's
 internal paths read the same flat as alone, once both extractions carry the

@@ -71,3 +71,29 @@ eco-top-signoff-10,aboyne_obe_eco,whole sign-off (release 1.2.1),44.04,not given
 eco2-slice-signoff-10,obe_slice_eco2,whole sign-off (release 1.2.1),16.62,not given,3.01,not run,0,13207,57.4,27794,runs/release_1_2_1.rst
 eco2-top-signoff-10,aboyne_obe_eco2,whole sign-off (release 1.2.1),44.04,not given,4.84,not run,0,101181,70.3,12881,runs/release_1_2_1.rst
 flat-1.2.1,aboyne_obe_eco2,flat timing of the release (base 18.7/4.6; ECO 10.3/3.1),1.1,not given,2.7,not run,not run,101181,not given,not given,runs/release_1_2_1.rst
+fast-slice-trial-control,obe_slice_fast,global route trial: base floorplan (west share 0.5),-7.1,-7.1,6.2,1116,not run,13206,57.7,27194,runs/fast_congestion.rst
+fast-slice-trial-west_0.0,obe_slice_fast,global route trial: west share 0.0,14.3,0.0,6.2,83,not run,13206,57.4,26770,runs/fast_congestion.rst
+fast-slice-trial-west_0.75,obe_slice_fast,global route trial: west share 0.75,-103.9,-285.2,6.2,206,not run,13206,57.5,27047,runs/fast_congestion.rst
+fast-slice-trial-west_0.9,obe_slice_fast,global route trial: west share 0.9,-38.0,-362.3,6.2,48,not run,13206,57.6,27191,runs/fast_congestion.rst
+fast-slice-trial-west_1.0,obe_slice_fast,global route trial: west share 1.0,15.4,0.0,6.5,19,not run,13206,57.3,26917,runs/fast_congestion.rst
+fast-slice-trial-w10_d58,obe_slice_fast,global route trial: west share 1.0; density 0.58,19.1,0.0,6.2,47,not run,13206,57.4,26909,runs/fast_congestion.rst
+fast-slice-trial-w10_p2268,obe_slice_fast,global route trial: west share 1.0; pitch 22.68 um,20.4,0.0,6.2,49,not run,13206,57.2,26742,runs/fast_congestion.rst
+fast-slice-trial-w10_a0.20,obe_slice_fast,global route trial: west share 1.0; M2/M4 reserve 20%,13.8,0.0,6.1,10,not run,13206,57.4,26885,runs/fast_congestion.rst
+fast-slice-trial-w10_a0.15,obe_slice_fast,global route trial: west share 1.0; M2/M4 reserve 15%,22.4,0.0,6.7,6,not run,13206,57.4,26898,runs/fast_congestion.rst
+fast-slice-trial-w10_a3,obe_slice_fast,global route trial: west share 1.0; M2/M3/M4 reserve 15%,22.0,0.0,6.3,6,not run,13206,57.4,26899,runs/fast_congestion.rst
+fast-slice-trial-w10_a10,obe_slice_fast,global route trial: west share 1.0; M2/M4 reserve 10%,21.7,0.0,6.4,5,not run,13206,57.4,26903,runs/fast_congestion.rst
+fast-slice-trial-w10_m25,obe_slice_fast,global route trial: west share 1.0; channel mouth blockage,10.9,0.0,6.3,101,not run,13206,57.1,26774,runs/fast_congestion.rst
+fast-slice-trial-w10_m,obe_slice_fast,global route trial: west share 1.0; channel mouth blockage; M2/M4 15%,13.1,0.0,6.3,7,not run,13206,57.1,26772,runs/fast_congestion.rst
+fast-slice-trial-w10_p22.68,obe_slice_fast,global route trial: west share 1.0; pitch 22.68 um; M2/M4 15%,14.1,0.0,6.2,11,not run,13206,57.2,26722,runs/fast_congestion.rst
+fast-slice-trial-w10_p23.76,obe_slice_fast,global route trial: west share 1.0; pitch 23.76 um; M2/M4 15%,-21.5,-138.2,6.3,2,not run,13206,57.3,27233,runs/fast_congestion.rst
+fast-slice-route-1,obe_slice_fast,final stage; columns flush east; setup margin 16 ps (groute +29.8; overflow 11),24.5,0.0,5.1,11,0,13207,57.4,26992,runs/release_1_3.rst
+fast-top-route-1,aboyne_obe_fast,final stage; first grade top,28.1,0.0,4.4,5,0,101181,70.3,12847,runs/release_1_3.rst
+fast-flat-1,aboyne_obe_fast,flat timing of the first grade layouts (feed_tready -2.1; rst_n removal in shift -7.1),-2.1,not given,-7.1,not run,not run,101181,not given,not given,runs/release_1_3.rst
+fast-top-route-2,aboyne_obe_fast,final stage; outputs +40 ps and rst_n hold +15 ps in the layout steps,0.1,0.0,4.4,29,0,101181,70.3,12943,runs/release_1_3.rst
+fast-flat-2,aboyne_obe_fast,flat timing of the second grade layouts,24.5,not given,4.4,not run,not run,101181,not given,not given,runs/release_1_3.rst
+fast-slice-signoff-1,obe_slice_fast,whole sign-off of fast-slice-route-1 (FAIL: no record row yet),25.4,not given,4.1,not run,0,13207,57.4,26992,runs/release_1_3.rst
+fast-top-signoff-1,aboyne_obe_fast,whole sign-off of fast-top-route-2 (FAIL: the slice report and no record row),10.3,not given,3.5,not run,0,101181,70.3,12943,runs/release_1_3.rst
+fast-slice-route-2,obe_slice_fast,final stage as released; base repair targets (groute +22.4; overflow 6),23.7,0.0,6.4,6,0,13207,57.4,26898,runs/release_1_3.rst
+fast-top-route-3,aboyne_obe_fast,final stage as released,43.6,0.0,4.9,5,0,101181,70.3,12459,runs/release_1_3.rst
+fast-flat-3,aboyne_obe_fast,flat timing as released (setup func SS; hold func FF),23.7,not given,5.0,not run,not run,101181,not given,not given,runs/release_1_3.rst
+record-3117faa,all eight levels,record run of 3117faa: SIGNOFF PASS at all eight levels; stopped in the own checks after the second ECO's flat timing read -23.7 ps on a faulty extraction,29.8,not given,3.6,not run,0,13207,57.4,26898,runs/release_1_3.rst
