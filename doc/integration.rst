@@ -19,7 +19,8 @@ and the commit.
 The ports are defined in the interface specification, and the budgets behind
 the figures here are derived in the specification. Sign-off figures come from
 the release 1.2.1 runs (run record "Release 1.2.1: flat timing at its cause,
-hold margin and leakage") unless another run is named.
+hold margin and leakage") and the release 1.3 runs (run record "Release
+1.3: the 1.15 GHz grade") unless another run is named.
 
 Outline and layers
 ------------------
@@ -413,8 +414,9 @@ Target                    Result
 Sign-off figures
 ----------------
 
-The release 1.2.1 runs gave SIGNOFF PASS at all six levels, from one ``make
-signoff`` on a clean checkout of ``aedcdd1``. The ECO tops' frozen checks
+The release 1.3 runs gave SIGNOFF PASS at all eight levels, from one ``make
+signoff`` on a clean checkout of ``94bae90``. The three revisions' layouts
+and figures are those of release 1.2.1. The ECO tops' frozen checks
 compare their netlists with the previous revision's top, and ``make
 check-top-frozen`` and ``check-top-frozen-eco2`` require their DEF to equal
 that top's byte for byte.
@@ -430,14 +432,34 @@ IR drop, VDD                0.68%        1.80%        0.68%        1.80%        
 power, workload at SS       82.6 mW      372.3 mW     82.6 mW      372.2 mW     82.5 mW      372.1 mW
 =========================== ============ ============ ============ ============ ============ ============
 
-Flat timing over both levels reads setup at SS of +18.7, +10.3 and +1.1 ps
-and hold at FF of +4.6, +3.1 and +2.7 ps in the base, ECO and second ECO
+Flat timing over both levels reads setup at SS of +18.7, +10.3 and +10.0 ps
+and hold at FF of +4.6, +3.1 and +3.0 ps in the base, ECO and second ECO
 revisions. The ports ``scan_out[15:0]`` carry a slice's chain end straight
 to the block's edge, and flat timing reads them at +35.1 ps or more against
 the 470 ps budget in every revision.
+
+The 1.15 GHz grade:
+
+=========================== ==================== ====================
+Figure                      grade slice          grade top
+=========================== ==================== ====================
+die area                    13,716 um2           102,654 um2
+cell area after routing     5,258 um2            2,423 um2
+setup slack, func at SS     +29.8 ps             +50.9 ps
+hold slack at FF            +3.6 ps              +5.1 ps
+IR drop, VDD                0.74%                1.94%
+power, workload at SS       89.4 mW              402.6 mW
+logic leakage, SS and FF    194.5 uW, 13.2 uW    97.1 uW, 7.8 uW
+=========================== ==================== ====================
+
+Flat timing of the grade reads setup at SS of +23.7 ps and hold at FF of
++5.0 ps at 0.869 ns, and its scan outputs at +87.8 ps or more. Its IR drop
+adds to 2.68% of 0.63 V on VDD, within the 3% that the chip allows the
+block, and its leakage at SS is given beside it because the grade's
+thresholds raise the slices' current on the top's grid.
 
 The top's cell area is that of its own cells, and its power includes the
 slices. The power rests on the macros' typical views and is an estimate.
 The testbench's latency run measured 16 cycles from feed word to record
 against the limit of 18, and 1,000 messages accepted per 1,000 cycles, in
-all three revisions.
+all three revisions and the grade.
