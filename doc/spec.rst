@@ -1078,7 +1078,7 @@ at its cause"). The level pipe, the trigger logic and the configuration
 registers take the pin channels and the band between the columns. The
 register files' clock pins hang on the register tree at the registers'
 median arrival, as in the base, because the read side and the write side
-of the register files read within 1 ps of each other at SS (+25.6 and
-+24.6 ps, ``make report-macro-sides-fast``), so a shift of their clock
-would gain nothing. Their hold at FF reads +208.6 ps on the read side and
-+18.0 ps on the write side.
+of the register files read within 1 ps of each other at SS (+24.8 and
++24.3 ps, ``make report-macro-sides-fast``), so a shift of their clock
+would gain nothing. Their hold at FF reads +217.0 ps on the read side and
++15.3 ps on the write side.

@@ -54,7 +54,7 @@ macro columns flush east, as built         6        8       +22.4     6.8%
 The setup column is the step's own reading after its repair, with the
 base's repair targets in both runs. Detailed routing of the built layout
 ends with 0 violations, and it reads setup +23.7 ps after the routed
-leakage recovery with 1.7% of the cells SLVT.
+leakage recovery with 1.9% of the cells SLVT.
 
 Trials
 ------

@@ -9,7 +9,11 @@ the grade's sources equal the second revision's file for file. The figures
 below come from one ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout of ``94bae90`` unless another run is named, and the layouts of the
 three released revisions in that run are the DEF and netlist files of
-release 1.2.1 byte for byte.
+release 1.2.1 byte for byte. That run gave SIGNOFF PASS at all eight levels
+and counted ``signoff: 55 passed, 1 failed`` over its runs and own checks
+(the failure is the listed clamp reserve) in 80 minutes. Each level then
+passed again with ``--release`` on the same layouts, in runs of their own,
+and ``make handoff`` built four folders of 96 files each from that build.
 
 Budgets first
 -------------
@@ -52,9 +56,9 @@ channels. With the macro columns flush east the map fills one region west
 of them, and the overflow fell from 1,116 entries (2,315 tracks) to 6
 (8 tracks, all within the router's reserve). The run record "Grade slice,
 global route overflow at its cause" has the maps and the trials. The
-register files' read and write sides read +25.6 and +24.6 ps at SS on the
+register files' read and write sides read +24.8 and +24.3 ps at SS on the
 routed slice, so their clock stays at the registers' median arrival, and
-hold at FF reads +208.6 and +18.0 ps on the two sides.
+hold at FF reads +217.0 and +15.3 ps on the two sides.
 
 The plan's five path classes, worst setup slack at SS in ps
 (``runs/path_classes_1.3.txt``, ``make check-path-classes``):
@@ -76,7 +80,7 @@ The top's placed figure has ideal clocks too, and its slice columns are
 the slice alone. The floorplan gave the loop about 20 ps at global route
 and the scan outputs 83 ps. Thresholds did the rest: the global route step
 had 6.8% of the slice's cells SLVT, and the recovery on routed wires took
-that to 1.7% where 25 ps of setup remained. The SLVT share stayed far
+that to 1.9% where 25 ps of setup remained. The SLVT share stayed far
 below 32% at every stage, so no class needed a restructure of the loop or
 another stage, and the design review's rows R18 to R21 record why.
 
@@ -131,7 +135,7 @@ fast-flat-1                 flat setup -2.1 ps at ``feed_tready`` and shift hold
 fast-slice-route-1,         the slice repaired to 16 ps above zero read its classes the
 fast-flat-2                 same flat as alone, and the timing gaps record found no flat
                             difference once the extraction was mended, so the margin went
-                            back to the base's zero (fast-slice-route-2: +23.7 ps, 1.7%
+                            back to the base's zero (fast-slice-route-2: +23.7 ps, 1.9%
                             SLVT, 94 cells fewer)
 fast-top-signoff-1          the grade's top passes every sign-off check but the slice's
                             report and the record row, which need a record run
