@@ -97,3 +97,6 @@ fast-slice-route-2,obe_slice_fast,final stage as released; base repair targets (
 fast-top-route-3,aboyne_obe_fast,final stage as released,43.6,0.0,4.9,5,0,101181,70.3,12459,runs/release_1_3.rst
 fast-flat-3,aboyne_obe_fast,flat timing as released (setup func SS; hold func FF),23.7,not given,5.0,not run,not run,101181,not given,not given,runs/release_1_3.rst
 record-3117faa,all eight levels,record run of 3117faa: SIGNOFF PASS at all eight levels; stopped in the own checks after the second ECO's flat timing read -23.7 ps on a faulty extraction,29.8,not given,3.6,not run,0,13207,57.4,26898,runs/release_1_3.rst
+fast-slice-signoff-2,obe_slice_fast,whole sign-off (release 1.3 record of 94bae90; passed again with the release bars),29.80,not given,3.55,not run,0,13207,57.4,26898,runs/release_1_3.rst
+fast-top-signoff-2,aboyne_obe_fast,whole sign-off (release 1.3 record of 94bae90; passed again with the release bars),50.86,not given,5.05,not run,0,101181,70.3,12459,runs/release_1_3.rst
+flat-1.3,aboyne_obe_fast,flat timing of the release (base 18.7/4.6; ECO 10.3/3.1; second ECO 10.0/3.0; grade),23.7,not given,5.0,not run,not run,101181,not given,not given,runs/release_1_3.rst
