@@ -96,7 +96,7 @@ took the SLVT share from 6.8% to 1.9% of the slice.
   platform's values. The second ECO slice's database is such a one, and flat
   timing of the second ECO revision reads +10.0 ps where release
   1.2.1 read +1.1 ps. The 9.2 ps that release 1.2.1 put on the metal-only
-  stage's wires came from this extraction.
+  stage's wires came almost all from this extraction.
 - The released revisions' scripts, settings, limits and configurations are
   unchanged. A shared script gained settings whose defaults keep their
   layouts, which the record run rebuilt byte for byte.
