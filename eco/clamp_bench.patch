@@ -83,8 +83,8 @@
 --- a/tb/obe_tb.sv
 +++ b/tb/obe_tb.sv
 @@ -63,8 +63,9 @@
-   // acknowledge already on its way through the synchronizer can't be recalled
-   localparam real ACK_GRACE_NS = 14.0;
+   // acknowledge seen this long after rst_n fell may have risen before it
+   localparam real ACK_GRACE_NS = 4.0;
  
 -  // counters lag the model by the pipeline depth
 +  // counters and CLAMPED flags lag the model by the pipeline depth
@@ -454,7 +454,7 @@
        end
        while (generated < 4000) @(posedge clk);
        generator_on = 0;
-@@ -1773,6 +2036,7 @@
+@@ -1821,6 +2084,7 @@
          end
          wait_init();
        join
@@ -462,7 +462,7 @@
  
        current_case = "quantity wraps at 2^24";
        send(add_word(6144, 8, BID, 50, 8388608));
-@@ -1989,6 +2253,7 @@
+@@ -2037,6 +2301,7 @@
        reg_read(12'h000);
        reg_read(12'h001);
        reg_read(overflow_register(instrument / 8));
@@ -470,7 +470,7 @@
      endtask
  
      // rst_n asserted in each reg_clk cycle of a register write
-@@ -2041,6 +2306,7 @@
+@@ -2089,6 +2354,7 @@
  
        // records backed up, then a reset with an access in the first cycle after
        current_case = "rst_n with records backed up";
@@ -478,7 +478,7 @@
        ready_mode = READY_LOW;
        generator_on = 1;
        wait_cycles(random_between(100, 200));
-@@ -2083,6 +2349,8 @@
+@@ -2131,6 +2397,8 @@
          wait_init();
        join
        wait_quiet(4);
@@ -487,7 +487,7 @@
        generator_on = 1;
        strict_rate = 1;
        wait_cycles(200);
-@@ -2112,6 +2380,9 @@
+@@ -2160,6 +2428,9 @@
          reg_read(target);
          if (step % 3 == 0) reg_read(12'h001 + 12'(step / 3 % 3));
        end
@@ -497,7 +497,7 @@
        reg_read(12'h000);
        generator_on = 0;
        wait_feed_idle();
-@@ -2136,6 +2407,7 @@
+@@ -2184,6 +2455,7 @@
  
        // backed up, with a write in flight
        current_case = "both resets, backed up, write in flight";
@@ -505,7 +505,7 @@
        ready_mode = READY_LOW;
        generator_on = 1;
        wait_cycles(random_between(60, 160));
-@@ -2305,6 +2577,28 @@
+@@ -2353,6 +2625,28 @@
        wait_quiet(8);
        send(modify_word(230, 302));
        send(add_word(231, 29, ASK, 25, 1));

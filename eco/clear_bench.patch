@@ -512,7 +512,7 @@
        end
        while (generated < 4000) @(posedge clk);
        generator_on = 0;
-@@ -2273,6 +2565,100 @@
+@@ -2321,6 +2613,100 @@
        end
      endtask
  
@@ -613,7 +613,7 @@
      task test_reset_core();
        bit completed;
        generator_setup(0, 31);
-@@ -2326,6 +2712,7 @@
+@@ -2374,6 +2760,7 @@
        for (int instrument = 0; instrument < 8; instrument++) configure_instrument(instrument, 7, 0, 200);
        current_case = "traffic after the sweep";
        traffic(300);
@@ -621,7 +621,7 @@
        finish_run();
      endtask
  
-@@ -2387,6 +2774,7 @@
+@@ -2435,6 +2822,7 @@
        generator_on = 0;
        wait_feed_idle();
        strict_rate = 0;
@@ -629,7 +629,7 @@
        finish_run();
      endtask
  
-@@ -2474,6 +2862,28 @@
+@@ -2522,6 +2910,28 @@
        wait_init();
        configure_instrument(9, 7, 0, 200);
        traffic(200);
@@ -658,7 +658,7 @@
        finish_run();
      endtask
  
-@@ -2579,8 +2989,8 @@
+@@ -2627,8 +3037,8 @@
        send(add_word(231, 29, ASK, 25, 1));
        wait_quiet(8);
  
@@ -669,7 +669,7 @@
        current_case = "CLAMPED through writes and resets";
        set_clamped('{1, 3});
        write_register(slice_status_register(1), 32'h0000_0000);
-@@ -2599,6 +3009,8 @@
+@@ -2647,6 +3057,8 @@
        both_reset();
        reg_read(slice_status_register(2));
        wait_init();

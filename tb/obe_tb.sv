@@ -59,9 +59,9 @@ module obe_tb;
   localparam int REGISTER_RESET_CYCLES = 4;
   localparam longint REG_PERIOD_PS = 4000;
 
-  // a request met by rst_n may still be acknowledged for this long, since an
-  // acknowledge already on its way through the synchronizer can't be recalled
-  localparam real ACK_GRACE_NS = 14.0;
+  // the register-side check sees reg_ack one reg_clk edge after it rose, so an
+  // acknowledge seen this long after rst_n fell may have risen before it
+  localparam real ACK_GRACE_NS = 4.0;
 
   // counters lag the model by the pipeline depth
   localparam int COUNTER_LAG = 48;
@@ -1303,6 +1303,52 @@ module obe_tb;
       end
     endtask
 
+    // Two or three slices whose every operation raises a record, as in
+    // full_fifo, at one word a cycle with the banks in turn. trig_ready falls
+    // for a while and then stays high. Once the records held meanwhile have
+    // left, every word offered must again be accepted in its cycle, because
+    // the merge passes one record a cycle (interface, Flow control).
+    task stall_recovery(int first_slice, int slices, int hold_cycles);
+      int words = 4000;
+      int instrument;
+      int reference;
+      int block;
+      int place;
+      current_case = $sformatf("recovery after trig_ready low for %0d cycles, %0d slices from slice %0d", hold_cycles,
+                               slices, first_slice);
+      ready_mode = READY_HIGH;
+      for (int index = 0; index < 8 * slices; index++) begin
+        clear_instrument(8 * ((first_slice + index / 8) % SLICES) + index % 8);
+      end
+      wait_quiet(8);
+      for (int index = 0; index < 8 * slices; index++) begin
+        instrument = 8 * ((first_slice + index / 8) % SLICES) + index % 8;
+        configure_instrument(instrument, 5, 5, int'(model.imbalance_threshold[instrument]));
+        send(add_word(7700 + 2 * index, instrument, BID, 50, 100 + index));
+        send(add_word(7701 + 2 * index, instrument, ASK, 60, 200 + index));
+      end
+      wait_quiet(8);
+
+      // four adds on the slices in turn, and then their deletes
+      for (int word = 0; word < words; word++) begin
+        block = word / 8;
+        place = 4 * block + word % 4;
+        instrument = 8 * ((first_slice + place % slices) % SLICES) + (place / slices) % 8;
+        reference = 7600 + 4 * (block % 16) + word % 4;
+        if (word % 8 < 4) send(add_word(reference, instrument, ASK, 45, 10 + word % 50));
+        else send(delete_word(reference));
+      end
+      wait_cycles(200);
+      ready_mode = READY_LOW;
+      wait_cycles(hold_cycles);
+      ready_mode = READY_HIGH;
+      wait_cycles(1000);
+      strict_rate = 1;
+      wait_cycles(1500);
+      strict_rate = 0;
+      wait_quiet(8);
+    endtask
+
     // long and random trig_ready lows at full rate
     task test_backpressure();
       generator_setup(0, 31);
@@ -1332,6 +1378,8 @@ module obe_tb;
       wait_feed_idle();
       $display("backpressure: %0d records", records_seen + expected_count());
       for (int slice = 0; slice < SLICES; slice++) full_fifo(slice, 400, 1200);
+      stall_recovery(random_below(SLICES), 2, random_between(1, 8));
+      stall_recovery(random_below(SLICES), 3, random_between(200, 400));
       finish_run();
     endtask
 
