@@ -3,6 +3,7 @@
   "files": [
     "rtl/obe_pkg.sv",
     "rtl/obe_sync.sv",
+    "rtl/obe_sync_clear.sv",
     "rtl/obe_reset_sync.sv",
     "rtl/obe_clock_gate.sv",
     "rtl/obe_table_ram.sv",

@@ -252,6 +252,7 @@ module aboyne_obe
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst_n(core_rst_n),
+    .core_reset_n(rst_n),
     .init_busy(init_busy),
     .range_errors(range_errors),
     .live_add_errors(live_add_errors),

@@ -3,7 +3,9 @@
 // on clk carries out one access at a time, either on the top's own registers
 // or over the configuration bus to one slice, and returns its busy and done
 // flags through synchronizers. The front starts a request only when both read
-// low, so that no acknowledge left from an earlier access can complete it.
+// low, so that no acknowledge left from an earlier access can complete it. The
+// core reset clears the front's copy of the done flag at once, so an access
+// that the reset undoes stays pending and is carried out after it.
 module obe_regif
   import obe_pkg::*;
 (
@@ -20,6 +22,7 @@ module obe_regif
   // core registers
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    core_reset_n,
   input  logic                    init_busy,
   input  logic [31:0]             range_errors,
   input  logic [31:0]             live_add_errors,
@@ -109,8 +112,11 @@ module obe_regif
     .q(request_seen)
   );
 
-  // The flags are synchronized without reset, so that the front sees the
-  // core's state in the first cycle after reg_rst_n ends.
+  // The flags are synchronized without reg_rst_n, so that the front sees the
+  // core's state in the first cycle after reg_rst_n ends. The done flag's copy
+  // is cleared by the raw core reset as it is asserted, because the core's own
+  // flag falls only at the next clk edge and its copy would take two reg_clk
+  // edges more. The core holds its flag low when the clear is released.
   obe_sync u_busy_sync (
     .clk(reg_clk),
     .rst_n(1'b1),
@@ -118,9 +124,9 @@ module obe_regif
     .q(core_busy_seen)
   );
 
-  obe_sync u_done_sync (
+  obe_sync_clear u_done_sync (
     .clk(reg_clk),
-    .rst_n(1'b1),
+    .clear_n(core_reset_n),
     .d(core_done),
     .q(core_done_seen)
   );

@@ -55,7 +55,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each is asserted asynchronously and released through obe_reset_sync in its own clock domain"
+reason = "each is asserted asynchronously and released through obe_reset_sync in its own clock domain, and rst_n also clears the register front's copy of the core's done flag, which the core holds low while rst_n is released"
 
 [[crossing]]
 scheme = "other"
@@ -72,7 +72,7 @@ reason = "the front's request level, two flops of obe_sync into clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regif.core_busy*", "u_regif.core_done*"]
-reason = "the core's busy and done levels, two flops of obe_sync each into reg_clk"
+reason = "the core's busy and done levels, two flops each into reg_clk (obe_sync, and obe_sync_clear for the done flag)"
 
 [[crossing]]
 scheme = "qualified"
