@@ -1,9 +1,12 @@
 // Trigger merge. Every record that a slice sends lands in the boundary register
 // and goes on to the output in the next cycle when the round robin picks it, or
-// else into that slice's four-entry buffer. The slice's trig_ready is high only
-// while its buffer is empty, because up to three more records can follow the
-// first one that is buffered, and four fill it. A skid register in front of the
-// output register takes trig_ready off the arbitration path.
+// else into that slice's eight-entry buffer. The slice's trig_ready is high
+// while at most four entries are held. Up to three more records can follow the
+// one that drops it, and eight hold them all. The four entries that are left
+// when trig_ready rises cover the link's round trip, so a slice that gets half
+// of the output never runs dry while its next records are on their way. A skid
+// register in front of the output register takes trig_ready off the
+// arbitration path.
 module obe_trigger_merge
   import obe_pkg::*;
 (
@@ -24,7 +27,8 @@ module obe_trigger_merge
   output logic [63:0]            trig_data
 );
 
-  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int READY_LIMIT = 4;
 
   // a record without instrument bits [7:6], which the slices leave at zero
   localparam int PAYLOAD_W = 62;
@@ -47,10 +51,10 @@ module obe_trigger_merge
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic                 arrived_valid;
     logic [PAYLOAD_W-1:0] arrived_data;
-    logic [1:0]           write_pointer;
-    logic [1:0]           read_pointer;
-    logic [2:0]           count;
-    logic [2:0]           count_next;
+    logic [2:0]           write_pointer;
+    logic [2:0]           read_pointer;
+    logic [3:0]           count;
+    logic [3:0]           count_next;
     logic                 waiting;
     logic                 push;
     logic                 pop;
@@ -68,7 +72,7 @@ module obe_trigger_merge
     assign candidate[s] = waiting ? entries[read_pointer] : arrived_data;
     assign pop = grant[s] & waiting;
     assign push = arrived_valid & ~(grant[s] & ~waiting);
-    assign count_next = count + 3'(push) - 3'(pop);
+    assign count_next = count + 4'(push) - 4'(pop);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -78,13 +82,13 @@ module obe_trigger_merge
         ready_q <= 1'b0;
       end else begin
         if (push) begin
-          write_pointer <= write_pointer + 2'd1;
+          write_pointer <= write_pointer + 3'd1;
         end
         if (pop) begin
-          read_pointer <= read_pointer + 2'd1;
+          read_pointer <= read_pointer + 3'd1;
         end
         count <= count_next;
-        ready_q <= count_next == '0;
+        ready_q <= count_next <= 4'(READY_LIMIT);
       end
     end
 
