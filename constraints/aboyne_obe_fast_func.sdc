@@ -54,9 +54,13 @@ set_input_delay {*}$port -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$port -max 470 [get_ports {scan_out[23]}]
 set_output_delay {*}$port -min 0 [get_ports {scan_out[23]}]
 
-# Both resets are asserted at any time and only reach the asynchronous pins of
-# their synchronizers here, so their assertion is bounded to one period of
-# their clock and has no removal check. Release is timed after the synchronizer.
+# Both resets are asserted at any time and reach only the asynchronous pins of
+# synchronizers, so their assertion is bounded to one period of their clock and
+# has no removal check. Release is timed after the synchronizer. The timer
+# traces a clear pin on to the flop's output only when told to, and the bound
+# must also hold through the synchronized reset into feed_tready, trig_valid
+# and reg_ack, which fall with it, less their output delay.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 869 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -42,6 +42,12 @@ for {set chain 0} {$chain < 23} {incr chain} {
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# The bypass passes rst_n while test_mode is 1, so the core reset
+# synchronizer's flops reach nothing but each other in this mode, and their
+# removal from rst_n has no hold check. make check-reset-bypass shows that the
+# timer finds no other path out of them here.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESETN}]
+
 # tester budgets on the register port clock
 set port [at_mean_arrival reg_clk]
 set port_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[23]}]

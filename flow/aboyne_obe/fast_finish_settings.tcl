@@ -8,9 +8,6 @@ set macro_views [dict create obe_slice [dict create lef $slice_dir/obe_slice.lef
 # register, which the slices' registers set about 30 ps before the top's own
 # (455.3 against 487.4 ps at SS on the grade's first layout). Flat timing read
 # the core clock's outputs 28.1 ps worse than the top alone there (feed_tready
-# -2.1 ps flat), and the removal of rst_n at stage1 of the core's reset
-# synchronizer 7.1 ps under zero in shift. So the layout steps time those
-# outputs with 40 ps more and give rst_n 15 ps more hold.
+# -2.1 ps flat), so the layout steps time those outputs with 40 ps more.
 lappend layout_sdc_lines \
-  {set_output_delay {*}$core -max 510 [get_ports {feed_tready trig_valid trig_data[*]}]} \
-  {set_input_delay {*}$core -min -15 [get_ports rst_n]}
+  {set_output_delay {*}$core -max 510 [get_ports {feed_tready trig_valid trig_data[*]}]}

@@ -46,7 +46,10 @@ set recover_margin_placed 30
 set recover_margin_routed 15
 
 # The layout steps also time what the shift mode holds tighter. There the
-# resets are plain inputs with no hold budget, and their removal is checked.
+# resets are plain inputs with no hold budget, and their removal is checked
+# but at the core reset synchronizer, which the bypass leaves unobserved.
+# Hold delay in front of its clear pins would sit on the bound from rst_n to
+# feed_tready and trig_valid.
 set layout_sdc_drop [list "*set_case_analysis*$scan_enable*" "*set_false_path -hold -from*rst_n*"]
 # The inputs on the core clock take 19 ps more hold in the layout steps.
 # Flat timing counts their budgets from the mean arrival over the slices'
@@ -64,6 +67,7 @@ set layout_sdc_drop [list "*set_case_analysis*$scan_enable*" "*set_false_path -h
 # 213 ps from the slice's pin to the port. The rest allows for the next layout.
 set layout_sdc_lines [list "set_false_path -from \[get_ports $scan_enable\]" \
   {set_input_delay {*}$core -min 0 [get_ports rst_n]} \
+  {set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset.stage*/RESETN}]} \
   {set_input_delay {*}$port -min 0 [get_ports reg_rst_n]} \
   {set_input_delay {*}$core -min -19 [get_ports {feed_tvalid feed_tdata[*] trig_ready}]} \
   {for {set chain 0} {$chain < 23} {incr chain} {set_input_delay {*}$core -min -19 [get_ports [format {scan_in[%d]} $chain]]}} \
