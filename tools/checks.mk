@@ -344,3 +344,56 @@ check-cell-origin-bad:
 		> $(CELL_ORIGIN_BAD)/count_off.txt; test $$? -ne 0
 	grep -q "^FAIL cell origin: obe_slice has 19 placed cells, sign-off counts 20 (difference -1)" $(CELL_ORIGIN_BAD)/count_off.txt
 	@tail -1 $(CELL_ORIGIN_BAD)/unknown.txt; tail -1 $(CELL_ORIGIN_BAD)/count_off.txt
+
+# Bounds from each reset to the handshake outputs that fall with it, at SS and
+# FF on sign-off's extraction where sign-off has run, and a run whose SDC
+# leaves the clear arcs untraced, which must find no path
+RESET_OUT = $(CHECKS_OUT)/reset_outputs
+RESET_BOUNDS ?= rst_n:feed_tready:473 rst_n:trig_valid:473 reg_rst_n:reg_ack:2400
+reset_spef = $(firstword $(call port_signoff_spef,TOP,$(1)) $(PORT_HOLD_OUT)/aboyne_obe.spef)
+
+# $(call reset_session,CORNER,READING,SDC)
+define reset_session
+	CHECK_CORNER=$(1) CHECK_READING=$(2) CHECK_SDC=$(3) CHECK_RESET_BOUNDS="$(RESET_BOUNDS)" \
+	CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) CHECK_TOP_DB=$(CHECK_TOP)/aboyne_obe.odb CHECK_TOP_SPEF=$(call reset_spef,$(1)) \
+		$(CHECK_RUN) checks/reset_outputs.tcl > $(2:.txt=.log) 2>&1
+endef
+
+.PHONY: check-reset-outputs check-reset-outputs-bad
+check-reset-outputs: $(PORT_HOLD_OUT)/aboyne_obe.spef
+	@mkdir -p $(RESET_OUT)
+	$(call reset_session,SS,$(RESET_OUT)/reset_outputs_SS.txt,$(CHECK_TOP_FUNC_SDC)) || \
+		{ grep "^FAIL" $(RESET_OUT)/reset_outputs_SS.log || tail -3 $(RESET_OUT)/reset_outputs_SS.log; exit 1; }
+	$(call reset_session,FF,$(RESET_OUT)/reset_outputs_FF.txt,$(CHECK_TOP_FUNC_SDC)) || \
+		{ grep "^FAIL" $(RESET_OUT)/reset_outputs_FF.log || tail -3 $(RESET_OUT)/reset_outputs_FF.log; exit 1; }
+	@cat $(RESET_OUT)/reset_outputs_SS.txt $(RESET_OUT)/reset_outputs_FF.txt
+	@echo "check-reset-outputs: PASS, $(words $(RESET_BOUNDS)) bounds met at SS and FF"
+
+check-reset-outputs-bad: $(PORT_HOLD_OUT)/aboyne_obe.spef
+	@mkdir -p $(RESET_OUT)/bad
+	sed -f tests/cases/reset_arcs_off.sed $(CHECK_TOP_FUNC_SDC) > $(RESET_OUT)/bad/arcs_off.sdc
+	! grep -q sta_preset_clear_arcs_enabled $(RESET_OUT)/bad/arcs_off.sdc
+	$(call reset_session,SS,$(RESET_OUT)/bad/arcs_off.txt,$(RESET_OUT)/bad/arcs_off.sdc); test $$? -ne 0
+	grep -q "^FAIL reset outputs: no path from rst_n to feed_tready at SS" $(RESET_OUT)/bad/arcs_off.log
+	@grep "^FAIL" $(RESET_OUT)/bad/arcs_off.log
+
+# The shift mode's one exception at the core reset synchronizer: the timer
+# finds no path out of its flops but the one between them, and a copy of the
+# shift SDC without the bypass must find more
+RESET_BYPASS_RUN = CHECK_CORNER=FF CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) CHECK_TOP_DB=$(CHECK_TOP)/aboyne_obe.odb \
+	$(CHECK_RUN) checks/reset_bypass.tcl
+
+.PHONY: check-reset-bypass check-reset-bypass-bad
+check-reset-bypass:
+	@mkdir -p $(RESET_OUT)
+	CHECK_SDC=constraints/aboyne_obe_shift.sdc $(RESET_BYPASS_RUN) > $(RESET_OUT)/reset_bypass.log 2>&1 || \
+		{ grep "^FAIL" $(RESET_OUT)/reset_bypass.log || tail -3 $(RESET_OUT)/reset_bypass.log; exit 1; }
+	@grep "^reset bypass" $(RESET_OUT)/reset_bypass.log
+
+check-reset-bypass-bad:
+	@mkdir -p $(RESET_OUT)/bad
+	sed -f tests/cases/reset_bypass_off.sed constraints/aboyne_obe_shift.sdc > $(RESET_OUT)/bad/bypass_off.sdc
+	! grep -q "case_analysis 1 \[get_ports test_mode\]" $(RESET_OUT)/bad/bypass_off.sdc
+	CHECK_SDC=$(RESET_OUT)/bad/bypass_off.sdc $(RESET_BYPASS_RUN) > $(RESET_OUT)/bad/bypass_off.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL reset bypass: the synchronizer reaches [0-9]* other endpoints" $(RESET_OUT)/bad/bypass_off.log
+	@grep "^FAIL" $(RESET_OUT)/bad/bypass_off.log

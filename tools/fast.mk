@@ -125,7 +125,7 @@ check-cell-origin-fast:
 # Own checks of the grade's layouts: flat timing of both levels at the
 # grade's clock, ports, scan, four-state reset, cells by origin, the
 # routed slice's proof, and the worst flat path of each class
-FAST_CHECKS = checks-layout check-port-setup check-port-hold check-scan-slice check-scan-top check-xprop-netlist \
+FAST_CHECKS = checks-layout check-port-setup check-port-hold check-reset-outputs check-reset-bypass check-scan-slice check-scan-top check-xprop-netlist \
 	equiv-slice-fast check-cell-origin-fast check-path-classes check-path-classes-bad
 FAST_CHECK_VARS = CHECK_SLICE=$(FAST_SLICE_LAYOUT)/final CHECK_TOP=$(FAST_TOP_LAYOUT)/final \
 	CHECKS_OUT=build/checks_fast FLAT_OUT=build/checks_fast/flat FLAT_REVISION=fast \
@@ -134,7 +134,7 @@ FAST_CHECK_VARS = CHECK_SLICE=$(FAST_SLICE_LAYOUT)/final CHECK_TOP=$(FAST_TOP_LA
 	CHECK_SLICE_LEF=$(FAST_SLICE_LAYOUT)/views/obe_slice.lef CHECK_FLOORPLAN_DB=$(FAST_SLICE_LAYOUT)/floorplan/obe_slice.odb \
 	CHECK_TOP_REPORT=build/signoff_full/aboyne_obe_fast/report.json CHECK_SLICE_REPORT=build/signoff_full/obe_slice_fast/report.json \
 	SCAN_SLICE_NETLIST=$(FAST_SLICE_LAYOUT)/final/obe_slice.v SCAN_TOP_NETLIST=$(FAST_TOP_LAYOUT)/final/aboyne_obe.v \
-	SIMS_DIR=build/sims_fast
+	SIMS_DIR=build/sims_fast RESET_BOUNDS='rst_n:feed_tready:399 rst_n:trig_valid:399 reg_rst_n:reg_ack:2400'
 
 # the grade alone: both levels' whole runs, then its own checks
 .PHONY: signoff-fast
