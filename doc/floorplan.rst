@@ -266,10 +266,12 @@ Chains 0 to 15 pass through the slices, with buffers only at the boundary.
 The layout steps time ``scan_out[15:0]`` with 70 ps more than the top's
 constraints give, because flat timing counts their budget from a register in
 a slice, so the top buffers the wire from each slice pin to its port.
-The top's 4,323 flops, all but the four reset synchronizer flops, are swapped
-and stitched as in the slice into seven chains of 605 or 606 flops on ``clk``
-(chains 16 to 22) and one chain of 83 flops on ``reg_clk`` (chain 23). No
-chain ends on the first stage of a synchronizer.
+The top's 5,345 flops, all but the four reset synchronizer flops and the two
+that hold the register front's copy of the core's done flag (both cleared
+asynchronously), are swapped and stitched as in the slice into seven chains
+on ``clk`` (chains 16 to 22, 736 to 762 flops in the base and 746 to 756 in
+the grade once restitched by clock leaf) and one chain of 83 flops on
+``reg_clk`` (chain 23). No chain ends on the first stage of a synchronizer.
 
 Spare cells
 -----------

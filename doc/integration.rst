@@ -212,8 +212,13 @@ resets have no clocked budget. ``rst_n`` must reach its synchronizer within
 0.943 ns and ``reg_rst_n`` within 4.0 ns, with no hold check, and the gated
 outputs fall within one period of the assertion (0.473 ns from ``rst_n`` to
 ``feed_tready`` and ``trig_valid``, 2.4 ns from ``reg_rst_n`` to
-``reg_ack``). In shift the synchronizers are bypassed, and ``rst_n`` and
-``reg_rst_n`` are plain inputs of their clocks with the 4.0 ns budget.
+``reg_ack``; 0.399 ns in the grade). The timing views carry these paths as
+combinational arcs from ``rst_n`` to ``feed_tready`` and ``trig_valid`` and
+from ``reg_rst_n`` to ``reg_ack``, so the chip can time the reset's wire to
+the block and the outputs' wires beyond it against the same bounds. In shift
+the synchronizers are bypassed, and ``rst_n`` and ``reg_rst_n`` are plain
+inputs of their clocks with the 4.0 ns budget. There the core reset
+synchronizer's own flops reach nothing, and their removal is not checked.
 
 Resets
 ------
@@ -240,9 +245,10 @@ specification (Resets, Accesses that meet).
 Test
 ----
 
-Scan is full. Every flip-flop but those of the reset synchronizers is a scan
-flip-flop, and each chain runs on one clock. In functional operation
-``scan_en`` and ``test_mode`` must be 0. In shift both are 1 and both clocks
+Scan is full. Every flip-flop but those of the reset synchronizers and the
+register port's copy of the core's done flag, which ``rst_n`` clears
+asynchronously, is a scan flip-flop, and each chain runs on one clock. In
+functional operation ``scan_en`` and ``test_mode`` must be 0. In shift both are 1 and both clocks
 run at 10 ns, and ``test_mode`` bypasses the reset synchronizers so that the
 tester drives ``rst_n`` and ``reg_rst_n`` directly.
 
@@ -250,7 +256,7 @@ tester drives ``rst_n`` and ``reg_rst_n`` directly.
 Chains    Registers                        Clock      Length
 ========= ================================ ========== ==============
 0 to 15   slice ``s`` chain ``k`` is 4s+k  clk        2,142 to 2,156
-16 to 22  top                              clk        603 to 606
+16 to 22  top                              clk        736 to 762
 23        top, register port front         reg_clk    83
 ========= ================================ ========== ==============
 

@@ -155,19 +155,22 @@ take.
 Trigger merge
 ~~~~~~~~~~~~~
 
-The merge keeps a four-entry buffer for each slice behind the top's boundary
-register and serves the four buffers round-robin into the output register. It
-sits on the east edge between the east slices' trigger pins. Each operation
-gives at most one record, and operations enter the slices at most one a cycle
-with a fixed latency. With ``trig_ready`` high the merge never holds a record
-for long.
+The merge keeps an eight-entry buffer for each slice behind the top's
+boundary register and serves the four buffers round-robin into the output
+register. A slice's ``trig_ready`` is high while at most four entries are
+held. It sits on the east edge between the east slices' trigger pins. Each
+operation gives at most one record, and operations enter the slices at most
+one a cycle with a fixed latency. With ``trig_ready`` high the merge never
+holds a record for long, and two slices that share the output keep it busy
+every cycle, because the four entries left when a slice's ``trig_ready``
+rises cover the records on their way (Backpressure).
 
 Register port
 ~~~~~~~~~~~~~
 
 ``obe_regif`` takes the four-phase handshake on ``reg_clk``. It synchronizes
 its request into the core domain, and the core's busy and done flags back,
-through ``obe_sync``, while address, data and read data cross as words that
+through two-flop synchronizers, while address, data and read data cross as words that
 are held stable while their qualifier is seen. In the core domain it serves
 one access at a time, either from the top's own registers or over the
 ``cfg_*`` bus of the addressed slice. A configuration access takes about eight
@@ -257,9 +260,8 @@ interface).
      - Storage
    * - top record buffer of each slice
      - 4, the link's round trip
-     - the slice's ``trig_ready`` falls while the buffer has fewer than four
-       free entries
-     - four records behind the boundary register
+     - the slice's ``trig_ready`` is high while at most four entries are held
+     - eight records behind the boundary register
    * - slice issue into lookup
      - 5 operations from lookup to the FIFO
      - an operation enters lookup only while the FIFO has an entry for its
@@ -282,7 +284,11 @@ interface).
 
 A record waits in the top's buffer only while ``trig_ready`` is low or another
 slice's record is being sent, and a full-rate stream from one slice passes
-through the bypass of an empty buffer. The backpressure run holds
+through the bypass of an empty buffer. A slice that gets half of the output
+drains its buffer at one record in two cycles. The four entries still held
+when its ``trig_ready`` rises last until its next records arrive, so two or
+three slices that share the output keep it at one record a cycle, after a
+``trig_ready`` stall too. The backpressure run holds
 ``trig_ready`` low for long and random stretches at full rate, and the
 scoreboard finds every operation and every record exactly once.
 
@@ -586,9 +592,10 @@ Resets
 ~~~~~~
 
 Each reset is asserted asynchronously and released through ``obe_reset_sync``
-in its own domain, two edges after the port rises. Every other flip-flop has a
-synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
-one, and datapath registers have none. In ``test_mode`` the synchronizers are
+in its own domain, two edges after the port rises. Every other flip-flop but
+the register front's copy of the core's done flag has a synchronous reset or
+none, because no ASAP7 scan flip-flop has an asynchronous one, and datapath
+registers have none. In ``test_mode`` the synchronizers are
 bypassed and the tester controls the resets directly. A clock gate's enable
 includes its domain's reset and the initialization pass, so that registers
 behind a gate are reset too.
@@ -623,14 +630,22 @@ Resets, cover every stage that each reset must clear.
 
 A stale acknowledge can never complete a new request. The core reports a busy
 and a done flag, and the front starts a request only while its synchronized
-copies of both read low. These two synchronizers have no reset. After
-``reg_rst_n`` they show the core's real state rather than a cleared one. A
+copies of both read low. Neither synchronizer is reset by ``reg_rst_n``, so
+after that reset they show the core's real state rather than a cleared one. A
 done flag left from an interrupted access holds the new request back until the
 core drops it, and the next done can only come from the core carrying out the
-new access. After ``rst_n`` alone the core's flags are reset low. A request
-whose acknowledge had already risen completes at the port, because the front
-holds ``reg_ack`` until ``reg_req`` falls and does not send that request to
-the core again.
+new access.
+
+The core reset clears the core's flags at the next ``clk`` edge, but a copy
+in the front would hold an old done for two more ``reg_clk`` edges and could
+acknowledge an access that the reset has just undone. So ``rst_n`` clears the
+front's copy of the done flag asynchronously as it is asserted
+(``obe_sync_clear``). A request that meets the core reset then waits,
+unacknowledged, and is carried out during initialization. The core holds its
+done flag low through the reset and for several cycles after it, so the clear
+is released while the flag is low. A request whose acknowledge had already
+risen completes at the port, because the front holds ``reg_ack`` until
+``reg_req`` falls and does not send that request to the core again.
 
 Constraints
 -----------
@@ -682,8 +697,21 @@ The paths from a reset port to its domain's gated handshake outputs are
 asynchronous too. They keep a bound of one period less the output delay (0.473
 ns from ``rst_n`` to ``feed_tready`` and ``trig_valid``, 2.4 ns from
 ``reg_rst_n`` to ``reg_ack``), with no hold check, so that the output has
-fallen at the receiver within one cycle of the assertion. Every other timing
-exception has its reason written beside it in the constraint file.
+fallen at the receiver within one cycle of the assertion. These paths run
+through the clear pin of each synchronizer's second stage to its output, which
+the timer follows only with its preset and clear arcs enabled. Both functional
+constraint files enable them, so sign-off, the layout's repairs and the
+written timing views all carry these paths, and ``make check-reset-outputs``
+reports them at SS and FF.
+
+In the shift mode the bypass passes ``rst_n`` (``test_mode`` at 1), and the
+core reset synchronizer's two flops reach nothing but each other. Their
+removal check from ``rst_n`` is therefore dropped there, as are the layout's
+repairs of it, which would otherwise put hold delay in front of the second
+stage's clear pin and so on the bound above. ``make check-reset-bypass``
+shows under the shift constraints that the timer finds no other path out of
+the two flops. Every other timing exception has its reason written beside it
+in the constraint file.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1030,8 +1058,10 @@ outputs 28 ps worse than the layout steps' top alone, because the budgets
 count from the mean clock arrival over every register and the slices'
 registers arrived about 30 ps before the top's (455 and 487 ps at SS). The
 top's layout steps therefore time
-``feed_tready``, ``trig_valid`` and ``trig_data`` with 40 ps more, and give
-``rst_n`` 15 ps more hold, on top of the margins of the base. The slice's
+``feed_tready``, ``trig_valid`` and ``trig_data`` with 40 ps more, on top of
+the margins of the base. The bound from ``rst_n`` to ``feed_tready`` and
+``trig_valid`` is 0.869 - 0.470 = 0.399 ns in the grade, and the layout steps
+time it with the same 40 ps more. The slice's
 internal paths read the same flat as alone, once both extractions carry the
 layers' resistances, so the slice's layout steps keep the base's repair
 targets (run record "Timing gaps between sign-off and the own sessions").

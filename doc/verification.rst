@@ -42,11 +42,12 @@ Port                            Rule
 ``reg_ack``                     low 5 ps after ``reg_rst_n`` falls and while it is low, rises only
                                 while ``reg_req`` is high, and stays high until ``reg_req`` falls
 ``reg_rdata``                   steady while ``reg_ack`` is high, and 0 for a write
-``reg_ack``                     does not rise once ``rst_n`` has been asserted for 14 ns
+``reg_ack``                     does not rise while ``rst_n`` is asserted
 =============================== ==================================================================
 
-The 14 ns allow for an acknowledge that had already left the core when
-``rst_n`` fell. It is three ``reg_clk`` cycles of synchronizer and a margin.
+The register-side checks sample at ``reg_clk`` edges, so a ``reg_ack`` seen
+high up to one ``reg_clk`` period (4.0 ns) after ``rst_n`` fell may have
+risen before it and is accepted. A later one fails the run.
 
 A register read is exact when nothing is in flight. A counter read during
 traffic must lie between the model's count 48 cycles before the request and its
@@ -100,7 +101,8 @@ Run                                  What it checks                             
                                      with books kept small so that about one word in seven raises
                                      a record. Then 400 words on each slice in turn that raise a
                                      record every other word, under the same ``trig_ready``.
-                                     Last, the full-FIFO phase in each slice (see below).
+                                     Then the full-FIFO phase in each slice, and last two stall
+                                     recoveries (see below).
 ``+test=forwarding``                 The cases in ``tests/cases/forwarding.txt``, once in each    R2
                                      slice: the review's three adds, one level at distance 1
                                      with every kind, two and three levels at distances 2 and 3,
@@ -248,6 +250,22 @@ catches a mutant that only a full FIFO shows: ``write`` stuck at 1 in the
 clock gate enable of FIFO entry 0, which then takes the record bus while the
 write pointer rests on it, and so overwrites the oldest record only when the
 FIFO is full there.
+
+Stall recovery
+--------------
+
+The backpressure run ends with two phases that hold the merge's output at
+one record a cycle. Two slices, and then three, each start with a bid at
+tick 50 and an ask at tick 60 on every instrument, with the spread
+threshold at 5 and the spread and crossing enabled. Then 4,000 words go at
+one a cycle with the banks in turn, in blocks of four adds of an ask at
+tick 45 spread over the slices followed by their four deletes, so every
+word raises a record. After 200 cycles ``trig_ready`` is held low, for 1 to
+8 cycles with two slices and 200 to 400 cycles with three, and then stays
+high. From 1,000 cycles later, for 1,500 cycles, every word offered must be
+accepted in its cycle, and a held word fails the run with "feed word held
+while the bank rule holds and ``trig_ready`` is high". Every record is
+checked in order, as in every run.
 
 Flow-control checkers
 ---------------------
