@@ -235,8 +235,9 @@ Reset         Domain     Minimum assertion    After release
                                               with ``feed_tready`` low and
                                               ``STATUS.INIT_BUSY`` at 1, and registers are
                                               served meanwhile
-``reg_rst_n`` reg_clk    4 ``reg_clk`` cycles a request is served within three ``reg_clk``
-                                              cycles
+``reg_rst_n`` reg_clk    4 ``reg_clk`` cycles the port takes a request within three
+                                              ``reg_clk`` cycles of the release and then
+                                              serves it as usual
 ============= ========== ==================== ==============================================
 
 The outcome of each reset on transfers in flight is given in the interface

@@ -188,7 +188,9 @@ Bits      Field             Value
 [63:51]   sequence          bits [12:0] of the message's sequence number
 ========= ================= ============================================
 
-The record describes the book after the operation that fired it. Records of
+The record describes the book after the operation that fired it. Once
+``trig_valid`` is high, it and ``trig_data`` stay unchanged until the edge
+that takes the record, unless ``rst_n`` is asserted. Records of
 one slice (instruments ``8s`` to ``8s+7``) leave in the order of their
 messages. Records of different slices may leave in any order relative to one
 another. No record is lost or repeated while ``trig_ready`` is low, whatever
@@ -201,7 +203,8 @@ The order table is held in four banks, selected by reference bits [1:0]. A
 message of type 1 to 4 that passes the range check uses its bank in the cycle
 that it is issued and again three cycles later. A message whose bank was used
 by a message issued in one of the three cycles before is held until the bank
-is free, and ``feed_tready`` is low while it is held. Messages that take no
+is free. The port keeps taking words behind the held message, and
+``feed_tready`` falls once two words wait behind it. Messages that take no
 bank (other types, range errors) are never held by this rule.
 
 While ``trig_ready`` is high and no bank is hit by two of any four consecutive
@@ -212,7 +215,8 @@ messages, every feed word offered is accepted in its cycle: 1,000 messages per
 Latency, counted in cycles from the edge that accepts a feed word to the edge
 that raises ``trig_valid`` with its record, is at most 18 cycles while the
 trigger port is ready and no other record is waiting ahead of it. The design
-reaches 16.
+reaches 16. Each cycle that the message waits in the parser behind a bank
+hold adds one cycle.
 
 Initialization
 --------------
@@ -290,7 +294,8 @@ Accesses that meet
   acknowledge rose before the reset completes normally at the port.
 * A register access and ``reg_rst_n``: ``reg_ack`` falls at once and the port
   returns to idle. A write in progress is carried out fully or not at all, and
-  the master must repeat the access.
+  the master must repeat the access. A ``reg_req`` that is still high when the
+  port leaves reset is served as the repeat.
 * A ``CLAMPED`` clear (second ECO revision) and a clamping execute in flight:
   the register port is asynchronous to the feed, so seen from the ports their
   order is free, and the flag may read either 0 or 1 afterwards. An execute
@@ -311,7 +316,8 @@ Resets
 slices, the trigger port, the counters and every threshold. ``reg_rst_n``
 resets only the register port's ``reg_clk`` logic. Each is asserted
 asynchronously and released through a synchronizer in its own domain, and
-both clocks must run while a reset is asserted.
+both clocks must run while a reset is asserted. Otherwise ``reg_clk`` may stop
+while no register access is in progress.
 
 ============= ================================ ===================================================
 Reset         Minimum assertion                Outcome

@@ -45,7 +45,9 @@ Parser
 The parser registers every accepted feed word, decodes its type and checks the
 fields that its type uses. The issue stage then applies the bank rule. A
 message whose bank was used by a message issued in one of the three cycles
-before waits there with ``feed_tready`` low.
+before waits there. The parser keeps taking words into its two registers
+behind it, and ``feed_tready`` falls once two words wait behind the held
+message.
 
 Order table
 ~~~~~~~~~~~
@@ -279,7 +281,7 @@ interface).
      - queue of at least five entries
    * - feed port
      - none, the issue stage stops
-     - ``feed_tready`` falls while the parser is held
+     - ``feed_tready`` falls once two words wait behind the held message
      - feed and parse registers
 
 A record waits in the top's buffer only while ``trig_ready`` is low or another
@@ -306,8 +308,10 @@ Traffic beyond the limits wraps the field, and the operation adds one to its
 slice's ``OVERFLOW_COUNT``. For example, two adds of 8,388,608 at one level
 give a sum of 16,777,216, which wraps to zero with count 2, and the second add
 is counted. A 256th order on one level takes the count to zero. The level is
-then written as zero and disappears from the book, and that add is counted
-too. The limits run crosses each limit and reads the counter.
+then written as zero and the add is counted too, but the held levels of that
+side of the instrument are not specified until the next core reset
+(interface specification, Levels). The limits run crosses each limit and
+reads the counter.
 
 The record's imbalance field is 27 bits signed, which holds four levels of
 16,777,215 (67,108,860 is below 2\ :sup:`26`). A ``BOOK_DEPTH`` of 5 or 6

@@ -385,7 +385,7 @@ What is not checked
 * Latency beyond the limit of 18 cycles, and whether it is the same for every
   slice and type.
 * Whether ``trig_data`` holds still while ``trig_valid`` is high and
-  ``trig_ready`` low. The interface does not require it.
+  ``trig_ready`` low.
 * A register write that races an operation on the same instrument, and a
   counter that wraps at 2\ :sup:`32`.
 * The book of an instrument after its order count has carried. The limits run
