@@ -43,6 +43,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none {*}$clock_tree_options
 attach_macro_clocks $table_clocks $macro_clock_buffer
 
+# The slices' registers arrive earlier than the top's own, so one buffer at
+# each slice's clock pin moves them toward the top's and narrows the skew
+# over the block.
+if {$slice_clock_delay_cell ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+      insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [get_pins [$inst getName]/clk] \
+        -buffer_name clkbuf_[$inst getName] -net_name clknet_[$inst getName]
+    }
+  }
+}
+
 # Port budgets follow the trees' mean arrival once they stand.
 set ::clock_tree_built 1
 read_sdc $flow_sdc

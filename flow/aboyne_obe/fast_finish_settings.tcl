@@ -11,3 +11,7 @@ set macro_views [dict create obe_slice [dict create lef $slice_dir/obe_slice.lef
 # -2.1 ps flat), so the layout steps time those outputs with 40 ps more.
 lappend layout_sdc_lines \
   {set_output_delay {*}$core -max 510 [get_ports {feed_tready trig_valid trig_data[*]}]}
+
+# The grade's top tree reaches 499 ps at SS, 65 ps after the slices' earliest
+# register, so its slices' clock pins take no extra buffer.
+set slice_clock_delay_cell ""

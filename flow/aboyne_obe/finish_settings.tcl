@@ -18,6 +18,12 @@ set clock_max_skew 30
 set clock_max_slew 45
 set macro_clock_pins {clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# The slices' registers arrive about 30 ps before the top's own. With the
+# merge's eight-entry buffers the top's deepest gated branches reach 567 ps at
+# SS, 101.8 ps after the slices' earliest register, over the block's limit
+# of 100 ps. A buffer at each slice's clock pin takes the slices that much
+# later.
+set slice_clock_delay_cell BUFx4_ASAP7_75t_L
 # Hold is repaired with 5 ps to spare up to global routing. Sign-off at FF
 # read the worst hold 1.1 ps below the global route step in release 1.0.1
 # (16.0 to 14.9 ps) and 4.3 ps below it on a layout with RVT (5.3 to 1.0 ps).
