@@ -161,13 +161,15 @@ check-ir-split-bad:
 	@tail -1 $(BAD_OUT)/ir_split.txt
 
 # the constraints with one more exception, whose -to names an output port
+# and so covers the paths into it from rst_n as well
 check-model-exceptions-bad:
 	@mkdir -p $(BAD_OUT)/model_exceptions
 	cat constraints/aboyne_obe_func.sdc tests/cases/model_exception_port.sdc > $(BAD_OUT)/model_exceptions/with_port.sdc
 	MODEL_SDC=$(BAD_OUT)/model_exceptions/with_port.sdc MODEL_OUT=$(BAD_OUT)/model_exceptions $(EXCEPTIONS_RUN) \
 		> $(BAD_OUT)/model_exceptions/run.log 2>&1; test $$? -ne 0
-	grep -q "^model exceptions: FAIL, 1 ports lie on paths" $(BAD_OUT)/model_exceptions/run.log
+	grep -q "^model exceptions: FAIL, 2 ports lie on paths" $(BAD_OUT)/model_exceptions/run.log
 	grep -q "^  port trig_valid" $(BAD_OUT)/model_exceptions/model_exceptions.txt
+	grep -q "^  port rst_n" $(BAD_OUT)/model_exceptions/model_exceptions.txt
 	@tail -1 $(BAD_OUT)/model_exceptions/run.log
 
 check-wires-over-slices-bad:
