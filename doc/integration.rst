@@ -18,9 +18,9 @@ and the commit.
 
 The ports are defined in the interface specification, and the budgets behind
 the figures here are derived in the specification. Sign-off figures come from
-the release 1.2.1 runs (run record "Release 1.2.1: flat timing at its cause,
-hold margin and leakage") and the release 1.3 runs (run record "Release
-1.3: the 1.15 GHz grade") unless another run is named.
+the release 1.3.1 record run (run record "Release 1.3.1: three faults of
+the top level") unless another run is named. The slices' figures are those
+of release 1.3, whose layouts they keep.
 
 Outline and layers
 ------------------
@@ -421,10 +421,9 @@ Target                    Result
 Sign-off figures
 ----------------
 
-The release 1.3 runs gave SIGNOFF PASS at all eight levels, from one ``make
-signoff`` on a clean checkout of ``94bae90``. The three revisions' layouts
-and figures are those of release 1.2.1. The ECO tops' frozen checks
-compare their netlists with the previous revision's top, and ``make
+The release 1.3.1 runs gave SIGNOFF PASS at all eight levels, from one
+``make signoff`` on a clean checkout of ``a19c1ef``. The ECO tops' frozen
+checks compare their netlists with the previous revision's top, and ``make
 check-top-frozen`` and ``check-top-frozen-eco2`` require their DEF to equal
 that top's byte for byte.
 
@@ -432,18 +431,21 @@ that top's byte for byte.
 Figure                      slice        top          ECO slice    ECO top      ECO2 slice   ECO2 top
 =========================== ============ ============ ============ ============ ============ ============
 die area                    13,716 um2   102,654 um2  13,716 um2   102,654 um2  13,716 um2   102,654 um2
-cell area after routing     5,222 um2    2,471 um2    5,237 um2    2,471 um2    5,237 um2    2,471 um2
-setup slack, func at SS     +29.3 ps     +44.0 ps     +17.8 ps     +44.0 ps     +16.6 ps     +44.0 ps
-hold slack at FF            +3.9 ps      +4.8 ps      +3.1 ps      +4.8 ps      +3.0 ps      +4.8 ps
+cell area after routing     5,222 um2    3,010 um2    5,237 um2    3,010 um2    5,237 um2    3,010 um2
+setup slack, func at SS     +29.3 ps     +74.8 ps     +17.8 ps     +74.8 ps     +16.6 ps     +74.8 ps
+hold slack at FF            +3.9 ps      +3.2 ps      +3.1 ps      +3.2 ps      +3.0 ps      +3.2 ps
 IR drop, VDD                0.68%        1.80%        0.68%        1.80%        0.68%        1.80%
-power, workload at SS       82.6 mW      372.3 mW     82.6 mW      372.2 mW     82.5 mW      372.1 mW
+power, workload at SS       82.6 mW      373.2 mW     82.6 mW      373.2 mW     82.5 mW      373.0 mW
 =========================== ============ ============ ============ ============ ============ ============
 
 Flat timing over both levels reads setup at SS of +18.7, +10.3 and +10.0 ps
-and hold at FF of +4.6, +3.1 and +3.0 ps in the base, ECO and second ECO
+and hold at FF of +4.4, +3.1 and +3.0 ps in the base, ECO and second ECO
 revisions. The ports ``scan_out[15:0]`` carry a slice's chain end straight
-to the block's edge, and flat timing reads them at +35.1 ps or more against
-the 470 ps budget in every revision.
+to the block's edge, and flat timing reads them at +38.7 ps or more against
+the 470 ps budget in every revision. Sign-off reads the reset bounds at SS
+at +109.1 ps from ``rst_n`` to ``trig_valid`` and +119.7 ps to
+``feed_tready`` (473 ps), and ``make check-reset-outputs`` reads +1,958.5 ps
+from ``reg_rst_n`` to ``reg_ack`` (2.4 ns).
 
 The 1.15 GHz grade:
 
@@ -451,16 +453,18 @@ The 1.15 GHz grade:
 Figure                      grade slice          grade top
 =========================== ==================== ====================
 die area                    13,716 um2           102,654 um2
-cell area after routing     5,258 um2            2,423 um2
-setup slack, func at SS     +29.8 ps             +50.9 ps
-hold slack at FF            +3.6 ps              +5.1 ps
+cell area after routing     5,258 um2            2,950 um2
+setup slack, func at SS     +29.8 ps             +6.4 ps
+hold slack at FF            +3.6 ps              +2.8 ps
 IR drop, VDD                0.74%                1.94%
-power, workload at SS       89.4 mW              402.6 mW
-logic leakage, SS and FF    194.5 uW, 13.2 uW    97.1 uW, 7.8 uW
+power, workload at SS       89.4 mW              403.5 mW
+logic leakage, SS and FF    194.5 uW, 13.2 uW    133.2 uW, 11.3 uW
 =========================== ==================== ====================
 
-Flat timing of the grade reads setup at SS of +23.7 ps and hold at FF of
-+5.0 ps at 0.869 ns, and its scan outputs at +87.8 ps or more. Its IR drop
+Flat timing of the grade reads setup at SS of +19.9 ps and hold at FF of
++4.3 ps at 0.869 ns, and its scan outputs at +66.3 ps or more. Sign-off
+reads its reset bounds at SS at +105.4 ps to ``trig_valid`` and +104.9 ps
+to ``feed_tready`` (399 ps). Its IR drop
 adds to 2.68% of 0.63 V on VDD, within the 3% that the chip allows the
 block, and its leakage at SS is given beside it because the grade's
 thresholds raise the slices' current on the top's grid.

@@ -333,14 +333,16 @@ so a new netlist changes only the first two rows.
 Level                               Estimate  Synthesized  Run
 =================================== ========= ============ =====================
 ``obe_slice``                       24,000    24,850       fifth whole sign-off
-``aboyne_obe``, own logic           16,000    9,810        fifth whole sign-off
-unique, one slice and the top       40,000    34,660       sum
-whole block, four slices and top    112,000   109,210      sum
+``aboyne_obe``, own logic           16,000    11,248       release 1.3.1 record
+unique, one slice and the top       40,000    36,098       sum
+whole block, four slices and top    112,000   110,648      sum
 =================================== ========= ============ =====================
 
-The slice is 3.5% over its estimate and the top 39% under it. We therefore
-correct the top's planned size to 10,000 cells, which plans the block at
-106,000 cells in all and 34,000 unique. The sign-off ceilings were set at
+The slice is 3.5% over its estimate and the top 30% under it. At the
+freeze the top mapped to 9,810 cells, so we corrected its planned size to
+10,000 cells, which plans the block at 106,000 cells in all and 34,000
+unique. The merge's eight-entry buffers have since added about 1,400 cells
+to the top. The sign-off ceilings were set at
 twice the first estimates (48,000 and 32,000 cells) and are kept. The first
 synthesis, on the RTL before the freeze, gave the top 9,592 cells (run record
 "First synthesis"). Layout then adds taps, the clock tree, buffers and hold

@@ -100,3 +100,12 @@ record-3117faa,all eight levels,record run of 3117faa: SIGNOFF PASS at all eight
 fast-slice-signoff-2,obe_slice_fast,whole sign-off (release 1.3 record of 94bae90; passed again with the release bars),29.80,not given,3.55,not run,0,13207,57.4,26898,runs/release_1_3.rst
 fast-top-signoff-2,aboyne_obe_fast,whole sign-off (release 1.3 record of 94bae90; passed again with the release bars),50.86,not given,5.05,not run,0,101181,70.3,12459,runs/release_1_3.rst
 flat-1.3,aboyne_obe_fast,flat timing of the release (base 18.7/4.6; ECO 10.3/3.1; second ECO 10.0/3.0; grade),23.7,not given,5.0,not run,not run,101181,not given,not given,runs/release_1_3.rst
+top-reset-1,aboyne_obe,final stage; reset bounds timed through the clear arcs (worst rst_n to feed_tready; trig_valid -14.4),-26.7,-41.1,4.2,not given,not given,101181,not given,not given,runs/release_1_3_1.rst
+fast-top-reset-1,aboyne_obe_fast,final stage; reset bounds timed through the clear arcs (worst rst_n to trig_valid; feed_tready -73.6),-78.4,-152.0,4.8,not given,not given,101181,not given,not given,runs/release_1_3_1.rst
+top-reset-2,aboyne_obe,final stage; no removal repair at the core reset synchronizer (rst_n to trig_valid +112.4),58.0,0.0,4.3,338,0,101181,not given,not given,runs/release_1_3_1.rst
+fast-top-reset-2,aboyne_obe_fast,final stage; no removal repair at the core reset synchronizer (rst_n to trig_valid +113.6),9.9,0.0,4.3,16,0,101181,not given,not given,runs/release_1_3_1.rst
+top-merge-fence,aboyne_obe,global route (trial: merge buffer entries fenced into the east strip; GRT-0116),not given,not given,not given,failed,not run,101181,not given,not given,runs/release_1_3_1.rst
+record-5cc6d15,all eight levels,record run of 5cc6d15: SIGNOFF PASS at all eight levels; flat clock skew of the base block 101.8 ps over 100 (signoff: 59 passed; 5 failed),72.8,not given,1.6,not run,0,101181,70.9,15096,runs/release_1_3_1.rst
+top-signoff-11,aboyne_obe,whole sign-off (release 1.3.1 record of a19c1ef; ECO tops equal),74.79,not given,3.21,370,0,101181,70.9,15065,runs/release_1_3_1.rst
+fast-top-signoff-3,aboyne_obe_fast,whole sign-off (release 1.3.1 record of a19c1ef),6.43,not given,2.77,16,0,101181,70.8,14364,runs/release_1_3_1.rst
+flat-1.3.1,aboyne_obe,flat timing of the release (base 18.7/4.4; ECO 10.3/3.1; second ECO 10.0/3.0; grade 19.9/4.3),18.7,not given,4.4,not run,not run,101181,not given,not given,runs/release_1_3_1.rst

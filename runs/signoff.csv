@@ -1,64 +1,64 @@
 name,figure,value
 aboyne_obe,bench_accepted_per_kcycle,1000
 aboyne_obe,bench_latency_cycles,16
-aboyne_obe,cell_area_um2,2471.47
+aboyne_obe,cell_area_um2,3009.53
 aboyne_obe,core_area_um2,101181
 aboyne_obe,die_area_um2,102654
-aboyne_obe,excepted_endpoints,332
-aboyne_obe,exceptions,16
-aboyne_obe,hold_slack_ns,0.004843
+aboyne_obe,excepted_endpoints,1130
+aboyne_obe,exceptions,17
+aboyne_obe,hold_slack_ns,0.003209
 aboyne_obe,max_delays_ns,14.943
 aboyne_obe,period_ns,0.943
-aboyne_obe,power_mw,372.255
-aboyne_obe,setup_slack_ns,0.044039
-aboyne_obe,synth_cells,9810
-aboyne_obe,timed_endpoints,18854
-aboyne_obe,wire_length_um,238741
+aboyne_obe,power_mw,373.178
+aboyne_obe,setup_slack_ns,0.074785
+aboyne_obe,synth_cells,11248
+aboyne_obe,timed_endpoints,22902
+aboyne_obe,wire_length_um,284503
 aboyne_obe_eco,bench_accepted_per_kcycle,1000
 aboyne_obe_eco,bench_latency_cycles,16
-aboyne_obe_eco,cell_area_um2,2471.47
+aboyne_obe_eco,cell_area_um2,3009.53
 aboyne_obe_eco,core_area_um2,101181
 aboyne_obe_eco,die_area_um2,102654
-aboyne_obe_eco,excepted_endpoints,332
-aboyne_obe_eco,exceptions,16
-aboyne_obe_eco,hold_slack_ns,0.004843
+aboyne_obe_eco,excepted_endpoints,1130
+aboyne_obe_eco,exceptions,17
+aboyne_obe_eco,hold_slack_ns,0.003209
 aboyne_obe_eco,max_delays_ns,14.943
 aboyne_obe_eco,period_ns,0.943
-aboyne_obe_eco,power_mw,372.245
-aboyne_obe_eco,setup_slack_ns,0.044039
-aboyne_obe_eco,synth_cells,9810
-aboyne_obe_eco,timed_endpoints,18870
-aboyne_obe_eco,wire_length_um,238741
+aboyne_obe_eco,power_mw,373.152
+aboyne_obe_eco,setup_slack_ns,0.074785
+aboyne_obe_eco,synth_cells,11248
+aboyne_obe_eco,timed_endpoints,22918
+aboyne_obe_eco,wire_length_um,284503
 aboyne_obe_eco2,bench_accepted_per_kcycle,1000
 aboyne_obe_eco2,bench_latency_cycles,16
-aboyne_obe_eco2,cell_area_um2,2471.47
+aboyne_obe_eco2,cell_area_um2,3009.53
 aboyne_obe_eco2,core_area_um2,101181
 aboyne_obe_eco2,die_area_um2,102654
-aboyne_obe_eco2,excepted_endpoints,332
-aboyne_obe_eco2,exceptions,16
-aboyne_obe_eco2,hold_slack_ns,0.004843
+aboyne_obe_eco2,excepted_endpoints,1130
+aboyne_obe_eco2,exceptions,17
+aboyne_obe_eco2,hold_slack_ns,0.003209
 aboyne_obe_eco2,max_delays_ns,14.943
 aboyne_obe_eco2,period_ns,0.943
-aboyne_obe_eco2,power_mw,372.056
-aboyne_obe_eco2,setup_slack_ns,0.044039
-aboyne_obe_eco2,synth_cells,9810
-aboyne_obe_eco2,timed_endpoints,18870
-aboyne_obe_eco2,wire_length_um,238741
+aboyne_obe_eco2,power_mw,372.96
+aboyne_obe_eco2,setup_slack_ns,0.074785
+aboyne_obe_eco2,synth_cells,11248
+aboyne_obe_eco2,timed_endpoints,22918
+aboyne_obe_eco2,wire_length_um,284503
 aboyne_obe_fast,bench_accepted_per_kcycle,1000
 aboyne_obe_fast,bench_latency_cycles,16
-aboyne_obe_fast,cell_area_um2,2422.82
+aboyne_obe_fast,cell_area_um2,2950.28
 aboyne_obe_fast,core_area_um2,101181
 aboyne_obe_fast,die_area_um2,102654
-aboyne_obe_fast,excepted_endpoints,332
-aboyne_obe_fast,exceptions,16
-aboyne_obe_fast,hold_slack_ns,0.005052
+aboyne_obe_fast,excepted_endpoints,1130
+aboyne_obe_fast,exceptions,17
+aboyne_obe_fast,hold_slack_ns,0.002769
 aboyne_obe_fast,max_delays_ns,14.869
 aboyne_obe_fast,period_ns,0.869
-aboyne_obe_fast,power_mw,402.586
-aboyne_obe_fast,setup_slack_ns,0.050856
-aboyne_obe_fast,synth_cells,9517
-aboyne_obe_fast,timed_endpoints,18870
-aboyne_obe_fast,wire_length_um,234913
+aboyne_obe_fast,power_mw,403.516
+aboyne_obe_fast,setup_slack_ns,0.006431
+aboyne_obe_fast,synth_cells,11151
+aboyne_obe_fast,timed_endpoints,22918
+aboyne_obe_fast,wire_length_um,272232
 obe_slice,bench_accepted_per_kcycle,1000
 obe_slice,bench_latency_cycles,16
 obe_slice,cell_area_um2,5222.31
