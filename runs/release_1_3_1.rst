@@ -208,6 +208,10 @@ as in release 1.3. Mutants at the top stay 29 of 30 and 20 of 20 in every
 revision, and every bench run passes with 1,000 words per 1,000 cycles and
 16 cycles of latency.
 
+Each level then passed again with ``--release`` on the same layouts, in
+runs of their own against that record (SIGNOFF PASS at all eight levels),
+and ``make handoff`` built four folders of 96 files each from that build.
+
 What was not done
 -----------------
 

@@ -20,36 +20,46 @@ view of each level.
 
 ## Status
 
-**Release 1.3.** The three released revisions (the base, the ECO revision
-with the quantity clamp, and the second ECO revision with
-`SLICE_STATUS.CLAMPED` write-one-to-clear) are built and signed off as in
-release 1.2.1, and a fourth design joins them: the 1.15 GHz grade
-(`obe_slice_fast` and `aboyne_obe_fast`), with the second revision's function
-built from synthesis at 0.869 ns in the base's outlines. The grade closed
-with the slice's floorplan and the thresholds, with no RTL change and 2.2%
-of its cells SLVT (run record runs/release_1_3.rst). One `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of `94bae90` gave SIGNOFF PASS
-at all eight levels (figures in runs/signoff.csv), and the own checks of
-all four designs passed but the listed clamp reserve (`signoff: 55 passed, 1 failed`, in 80 minutes on 15 cores). Sign-off with `--release` on the same layouts, each level in a run of its own against that record, gave SIGNOFF PASS at all eight levels with the release bars. `make handoff` built the hand-off of all four designs from that build (`handoff: PASS`, 96 files for each). CI (`make ci`) passes (`ci: 10 passed, 0 failed`). The released revisions' layouts are those of release 1.2.1 byte
-for byte (DEF and netlist), and their sign-off figures equal its record.
+**Release 1.3.1.** The top level of every revision and of the grade mends
+three faults. The register port no longer acknowledges an access that the
+core reset has undone: `rst_n` clears the front's copy of the core's done
+flag as it is asserted, so the request waits and is carried out during
+initialization. The trigger merge keeps one record a cycle after a trigger
+stall: each slice's buffer holds eight records, and its `trig_ready` is
+high while at most four are held. The bounds from `rst_n` to `feed_tready`
+and `trig_valid` (473 ps, grade 399 ps) and from `reg_rst_n` to `reg_ack`
+(2.4 ns) are now timed by sign-off, the layout's repairs and the timing
+views, and met. The slices and their layouts are those of release 1.3. The
+base top and the grade's top were laid out again, and the ECO tops are
+copies of the base top as before (run record runs/release_1_3_1.rst). One
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `a19c1ef`
+gave SIGNOFF PASS at all eight levels (figures in runs/signoff.csv), and
+the own checks of all four designs passed but the listed clamp reserve
+(`signoff: 63 passed, 1 failed`, in 120 minutes on 15 cores). Sign-off with
+`--release` on the same layouts, each level in a run of its own against
+that record, gave SIGNOFF PASS at all eight levels with the release bars.
+`make handoff` built the hand-off of all four designs from that build
+(`handoff: PASS`, 96 files for each). CI (`make ci`) passes on a clean
+checkout of `7a3462c` (`ci: 10 passed, 0 failed`, 18 minutes under load).
 
 | Target (the specification's) | Limit | Base revision | ECO revision | Second ECO revision | 1.15 GHz grade |
 |---|---|---|---|---|---|
 | core clock | 1.06 GHz, grade 1.15 GHz | 0.943 ns | 0.943 ns | 0.943 ns | 0.869 ns |
 | core clock, slice | setup and hold slack >= 0 | +29.3 ps setup (SS), +3.9 ps hold (FF) | +17.8 ps, +3.1 ps | +16.6 ps, +3.0 ps | +29.8 ps, +3.6 ps |
-| core clock, top | setup and hold slack >= 0 | +44.0 ps setup, +4.8 ps hold | +44.0 ps, +4.8 ps | +44.0 ps, +4.8 ps | +50.9 ps, +5.1 ps |
-| core clock, flat over both levels | slack >= 0 | +18.7 ps setup (a path inside slice 0), +4.6 ps hold; chain ends to ports +39.4 ps | +10.3 ps, +3.1 ps; chain ends +38.5 ps | +10.0 ps (a register file read into `acc_result[13]`), +3.0 ps; chain ends +36.1 ps | +23.7 ps (the clamp into `overflow_count[28]`), +5.0 ps; chain ends +87.8 ps |
+| core clock, top | setup and hold slack >= 0 | +74.8 ps setup, +3.2 ps hold | +74.8 ps, +3.2 ps | +74.8 ps, +3.2 ps | +6.4 ps, +2.8 ps |
+| core clock, flat over both levels | slack >= 0 | +18.7 ps setup (a path inside slice 0), +4.4 ps hold; chain ends to ports +42.8 ps | +10.3 ps, +3.1 ps; chain ends +42.5 ps | +10.0 ps (a register file read into `acc_result[13]`), +3.0 ps; chain ends +38.7 ps | +19.9 ps (an order table path into `op[36]`), +4.3 ps; chain ends +66.3 ps |
 | throughput, latency | 1,000 per 1,000 cycles, at most 18 cycles | 1,000, 16 | 1,000, 16 | 1,000, 16 | 1,000, 16 (13.90 ns) |
+| reset to handshake outputs | one period less the output delay | `rst_n` to `trig_valid` +109.1 ps, to `feed_tready` +119.7 ps (SS, bound 473 ps); `reg_rst_n` to `reg_ack` +1,958.5 ps (bound 2,400 ps) | as base | as base | `rst_n` to `trig_valid` +105.4 ps, to `feed_tready` +104.9 ps (SS) (bound 399 ps) |
 | cells, slice (estimate) | about 24,000 | 27,668 placed (352 spares), 24,850 synthesized | 27,794 placed | 27,794 placed, 24,563 synthesized | 26,898 placed (352 spares), 24,252 synthesized |
-| cells, whole block (estimate) | about 112,000 | 123,553 placed (1,632 spares), 109,210 synthesized | | | 120,051 placed (1,632 spares), 106,525 synthesized |
+| cells, whole block (estimate) | about 112,000 | 125,737 placed (1,632 spares), 110,618 synthesized | | | 121,956 placed (1,632 spares), 108,129 synthesized |
 | ECO size | at most 200 cells added or moved per slice | | 127 added + 0 moved; 1 removed, 225 SLVT twins in place | 0 added, moved, removed or resized; 11 spares wired | no ECO stage |
 | rerouted nets | within the stage's goal | | 305 (goal 320) | 27 (goal 50) | |
 | frozen objects | macros, clock tree, placement outside the change | | slice and top pass | slice: base layers, clock tree, placement pass; top: DEF and netlist equal to the first ECO top's | |
 | equivalence | routed netlist equal to the RTL | | proved | proved, and the patched netlist before routing | proved (slice) |
-| SLVT share | at most 32% | 2.5% (slice 2.6%, top 1.6%) | | 3.2% (slice 3.4%, top 1.6%) | 2.2% (slice 1.9%, top 5.0%) |
+| SLVT share | at most 32% | 3.0% (slice 2.6%, top 6.2%) | | 3.8% (slice 3.4%, top 6.2%) | 2.3% (slice 1.9%, top 5.1%) |
 | slice utilization | 54% | 53.42% planned at the floorplan, without spares; 53.73% with them | same floorplan | same floorplan | 53.63% at the floorplan, with spares |
 | channels between slices | at most 10 um | 9.996 um | same floorplan | same floorplan | 9.996 um |
-| clock insertion and skew over the block | at most 595 ps, 100 ps | flat check passes: insertion 537.1 ps, skew 63.5 ps at SS; 328.7 ps, 40.4 ps at FF | | | 425.6 ps, 38.3 ps at SS; 270.8 ps, 28.1 ps at FF |
+| clock insertion and skew over the block | at most 595 ps, 100 ps | flat check passes: insertion 558.6 ps, skew 71.3 ps at SS; 339.8 ps, 43.8 ps at FF | | | 499.2 ps, 65.0 ps at SS; 304.9 ps, 42.3 ps at FF |
 | static IR drop | 1% slice, 2% top, 3% in all (grade 0.82%, 2.18%) | 0.68% + 1.80% = 2.48% (VDD) | as base | as base | 0.74% + 1.94% = 2.68% (VDD) |
 | mutants | 85% all, 70% control | slice 30/30, 20/20; top 29/30, 20/20 | as base | slice 30/30, 20/20; top 29/30, 20/20 | slice 30/30, 20/20; top 29/30, 20/20 |
 | coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
@@ -64,42 +74,55 @@ grade places them the same way.
 | Figure | Second ECO revision | 1.15 GHz grade |
 |---|---|---|
 | core clock | 0.943 ns | 0.869 ns |
-| setup at SS: slice, top, flat | +16.6, +44.0, +10.0 ps | +29.8, +50.9, +23.7 ps |
-| hold at FF: slice, top, flat | +3.0, +4.8, +3.0 ps | +3.6, +5.1, +5.0 ps |
-| SLVT share, block and slice (`make check-slvt`) | 3.2%, 3.4% | 2.2%, 1.9% |
+| setup at SS: slice, top, flat | +16.6, +74.8, +10.0 ps | +29.8, +6.4, +19.9 ps |
+| hold at FF: slice, top, flat | +3.0, +3.2, +3.0 ps | +3.6, +2.8, +4.3 ps |
+| SLVT share, block and slice (`make check-slvt`) | 3.8%, 3.4% | 2.3%, 1.9% |
 | slice logic leakage, SS and FF | 217.1 uW, 15.9 uW | 194.5 uW, 13.2 uW |
-| top logic leakage, SS and FF | 75.4 uW, 5.5 uW | 97.1 uW, 7.8 uW |
-| workload power at SS, slice and top (estimate) | 82.5 mW, 372.1 mW | 89.4 mW, 402.6 mW |
+| top logic leakage, SS and FF | 147.5 uW, 12.8 uW | 133.2 uW, 11.3 uW |
+| workload power at SS, slice and top (estimate) | 82.5 mW, 373.0 mW | 89.4 mW, 403.5 mW |
 | IR drop, VDD, slice and top | 0.68%, 1.80% | 0.74%, 1.94% |
-| hold buffers, slice and top | 109, 497 | 97, 349 |
-| placed cells without spares, slice and top | 27,442, 12,657 | 26,546, 12,235 |
+| hold buffers, slice and top | 109, 498 | 97, 449 |
+| placed cells without spares, slice and top | 27,442, 14,841 | 26,546, 14,140 |
 | latency | 16 cycles, 15.09 ns | 16 cycles, 13.90 ns |
 
 Leakage counts standard cells without macros, at the timer's default
 activity (`make check-cell-origin`, and its sessions on the second
-revision's routed slice). The top's figures leave the slices out. Workload
-power and IR drop are sign-off's, and the macros' power in them rests on
-their typical views. The grade's slice holds its macro columns flush east,
-so the occupancy map no longer crosses them and the global route overflow
-fell from 1,116 entries to 6 (runs/fast_congestion.rst). That gave the
-accumulate loop about 20 ps at global route, and the routed recovery then
-took the SLVT share from 6.8% to 1.9% of the slice.
+revision's routed slice). The second revision's top is the base top, so its
+top figures are the base top's. The top's figures leave the slices out.
+Workload power and IR drop are sign-off's, and the macros' power in them
+rests on their typical views. The grade's top setup slack (+6.4 ps) is set
+by `trig_ready` into the merge's output register enable, and the grade's
+top takes no buffer at its slices' clock pins, because its block's skew
+reads 65.0 ps without one.
 
-### What moved in release 1.3
+### What moved in release 1.3.1
 
-- The port sessions (`make check-port-setup`, `check-port-hold`) now read
-  a budget's reference register as sign-off's timer does, with sign-off's
-  own extraction where there is one. Release 1.2's `scan_out[10]` top alone
-  reads +48.6 ps where it read +14.1 ps, against sign-off's +48.5 ps
-  (runs/timing_gaps.rst).
-- The own checks' extraction gives a database without layer resistances the
-  platform's values. The second ECO slice's database is such a one, and flat
-  timing of the second ECO revision reads +10.0 ps where release
-  1.2.1 read +1.1 ps. The 9.2 ps that release 1.2.1 put on the metal-only
-  stage's wires came almost all from this extraction.
-- The released revisions' scripts, settings, limits and configurations are
-  unchanged. A shared script gained settings whose defaults keep their
-  layouts, which the record run rebuilt byte for byte.
+- Register port: `rst_n` clears the front's copy of the core's done flag
+  (`obe_sync_clear`), so a request that the core reset meets is carried out
+  after it. The locked bench's reset_core run failed on the old top in every
+  revision and the grade, and passes now.
+- Trigger merge: eight-entry buffers, with `trig_ready` high while at most
+  four are held. The backpressure run's stall recoveries failed on the old
+  top everywhere and pass now. The top's own logic grew from 9,810 to
+  11,248 synthesized cells (base), and its global route now reports 370
+  gcell edges over the router's adjusted capacity (see What is open).
+- Reset bounds: both functional SDCs enable the clear arcs, so the paths
+  from `rst_n` through the core reset synchronizer into `feed_tready` and
+  `trig_valid`, and from `reg_rst_n` to `reg_ack`, are timed in sign-off,
+  in every repair step and in the timing views, which now carry those arcs.
+  The first layout missed the bound by up to 78 ps, because hold repair for
+  the shift mode's removal check put about 200 ps of delay in front of the
+  synchronizer's clear pin. The synchronizer's flops reach nothing in
+  shift, so that removal check is dropped there and in the layout steps,
+  and `make check-reset-bypass` shows that no other path leaves them.
+  `make check-reset-outputs` reads the three bounds at SS and FF.
+- Skew over the block: the base top buffers each slice's clock pin, which
+  took the block's skew at SS from 101.8 ps (over the limit, first record
+  run) to 71.3 ps.
+- The slices, their layouts and their figures are release 1.3's. No ECO
+  script or patch became unneeded: both ECO stages still run on the
+  unchanged slices in this release's build, and the ECO tops copy the new
+  base top.
 
 Earlier releases' comparisons are in their run records
 (runs/release_1_2_1.rst, runs/recovery_1.rst and the cell origin tables
@@ -107,6 +130,16 @@ runs/cell_origin_*.txt).
 
 ## What is open
 
+- The tops' global routes report gcell edges over the router's adjusted
+  capacity, all with free tracks: 370 in the base top (380 tracks) and 16
+  in the grade's. The merge's doubled buffer entries stand in the channels
+  beside the slices' trigger pins and crowd the mouth of the channel between
+  the east slices. Fencing them into the east strip failed global routing,
+  since 2,616 nets then had to cross into the strip over 1,065 tracks.
+  Detailed routing ends with no violation on both tops
+  (runs/release_1_3_1.rst).
+- Hold at FF of the tops is thin: +3.2 ps in the base top and +2.8 ps in
+  the grade's, on scan hops between the merge's buffer entries.
 - The grade slice's global route still reports 6 entries (8 tracks) over
   the router's adjusted capacity, at the mouths of the pin channels of
   macro columns 1 and 2 and in the band over column 2. Each still has free
@@ -133,9 +166,8 @@ runs/cell_origin_*.txt).
   `trig_ready`) about 8 ps below sign-off. One `AO32x1` stage reads 11.8 ps
   in the layout tool and 20.0 ps in sign-off. Which timer picks the right
   state-dependent arc was not decided.
-- The routed hold repair of the top (`holdfix-top`) added no buffer on the
-  release layouts. It was seen to repair and reroute only on the release 1.2
-  top with a margin of 15 ps (56 buffers, no router violation).
+- The routed hold repair of the top (`holdfix-top`) added 8 buffers to the
+  base top and 4 to the grade's on the release layouts.
 - The second ECO's route uses M2 to M5. On M2 to M4 alone, which would have
   kept M5 and V4, the band in front of macro columns 0 and 1 had no free
   track for the clear's decode (runs/eco2_metal.rst, four routes tried).
@@ -156,8 +188,8 @@ runs/cell_origin_*.txt).
   are held by `make check-top-frozen` and `check-top-frozen-eco2`, which
   compare the DEF byte for byte.
 - Placed cells over the block are above the specification's estimate of
-  about 112,000: 123,553 in the base and 120,051 in the grade (synthesis
-  maps 109,210 and 106,525).
+  about 112,000: 125,737 in the base and 121,956 in the grade (synthesis
+  maps 110,618 and 108,129).
 - One mutant survives at the top in every revision (the initialization
   sweep's order, which the interface leaves free). A mutant draw with seed 2
   is known to leave a case untested; the base bench is locked, and that
@@ -177,8 +209,7 @@ runs/cell_origin_*.txt).
 - `doc/eco.rst`: both ECO revisions, their patches, layout stages and proofs
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and a record of each run that decided something;
-  release 1.3's are runs/release_1_3.rst, runs/timing_gaps.rst and
-  runs/fast_congestion.rst
+  release 1.3.1's is runs/release_1_3_1.rst
 
 ## Rebuilding and signing off
 
@@ -191,8 +222,8 @@ Everything is rebuilt from the repository; `build/` starts empty.
   runs the whole sign-off of all eight levels in four lanes side by side
   (each slice before its top), writes the figures to runs/signoff.csv and
   runs the own checks of every design with their bad cases. It ends with
-  one count of passed and failed steps. It took 80 minutes on 15 cores with
-  `SIGNOFF_JOBS=4` for release 1.3.
+  one count of passed and failed steps. It took 120 minutes on 15 cores
+  with `SIGNOFF_JOBS=4` for release 1.3.1.
 - `make signoff SIGNOFF_FLAGS=--release` repeats the runs with the release
   bars, which compare the figures with that record, and then `make handoff`
   collects the hand-off of the three revisions and the grade.
@@ -237,5 +268,6 @@ for pictures, Verilator, and rumur for the protocol models.
 | `make fast-top`, `make signoff-fast`, `make handoff-fast` | the 1.15 GHz grade's layouts, sign-off with its own checks, and hand-off |
 | `make check-path-classes` | worst setup of the plan's five path classes on one level at any stage, or flat |
 | `make congestion-map-slice-fast`, `make report-macro-sides-fast` | the grade slice's global route overflow map, and its register files' read and write sides |
+| `make check-reset-outputs`, `make check-reset-bypass` | the bounds from each reset to its handshake outputs at SS and FF, and the shift mode's paths out of the core reset synchronizer |
 
 `build/` is a scratch folder; nothing under it is committed.
