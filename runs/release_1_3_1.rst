@@ -98,12 +98,12 @@ went too. ``make check-reset-bypass`` shows under the shift constraints
 that the timer finds no path out of the two flops but the one between
 them, and fails on a copy without the bypass held (309 endpoints).
 
-============================ ============ ============ =================
+============================ ============ ============== =================
 Top, final stage, SS         bound        ``trig_valid`` ``feed_tready``
-============================ ============ ============ =================
-base, second layout          473 ps       +112.4 ps    +120.8 ps
-grade, second layout         399 ps       +113.6 ps    not read
-============================ ============ ============ =================
+============================ ============ ============== =================
+base, second layout          473 ps       +112.4 ps      +120.8 ps
+grade, second layout         399 ps       +113.6 ps      not read
+============================ ============ ============== =================
 
 Sign-off reads these paths in its setup report of the functional mode
 (path group "path delay"). ``make check-reset-outputs`` reads all three at
