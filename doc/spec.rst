@@ -636,22 +636,35 @@ Resets, cover every stage that each reset must clear.
 
 A stale acknowledge can never complete a new request. The core reports a busy
 and a done flag, and the front starts a request only while its synchronized
-copies of both read low. Neither synchronizer is reset by ``reg_rst_n``, so
-after that reset they show the core's real state rather than a cleared one. A
-done flag left from an interrupted access holds the new request back until the
-core drops it, and the next done can only come from the core carrying out the
-new access.
+copy of the busy flag reads low. The core raises its busy flag before its done
+flag and lowers its done flag two ``clk`` cycles (1.9 ns) before its busy
+flag, far more than a synchronizer's sampling window, so the front's copy of
+the busy flag never reads low while its copy of the done flag still reads
+high. Neither synchronizer is reset by ``reg_rst_n``, so after that reset they
+show the core's real state rather than a cleared one. A done flag left from an
+interrupted access holds the new request back until the core drops it, and
+the next done can only come from the core carrying out the new access.
 
 The core reset clears the core's flags at the next ``clk`` edge, but a copy
 in the front would hold an old done for two more ``reg_clk`` edges and could
 acknowledge an access that the reset has just undone. So ``rst_n`` clears the
 front's copy of the done flag asynchronously as it is asserted
-(``obe_sync_clear``). A request that meets the core reset then waits,
-unacknowledged, and is carried out during initialization. The core holds its
-done flag low through the reset and for several cycles after it, so the clear
-is released while the flag is low. A request whose acknowledge had already
-risen completes at the port, because the front holds ``reg_ack`` until
-``reg_req`` falls and does not send that request to the core again.
+(``obe_sync_clear``). That clear is asynchronous to ``reg_clk``, so exactly
+one ``reg_clk`` flip-flop takes the copy: the acknowledge, which rises on a
+pending request while the copy reads high. Nothing else in the front reads the
+copy. The request falls in the cycle after the acknowledge rises, and
+``reg_rdata`` loads the core's word in every cycle of a pending request, the
+last time at the edge where the acknowledge rises, by which the word has been
+steady for at least one ``reg_clk`` period. Where ``rst_n`` falls close to
+that edge, the acknowledge therefore either rises, and the access completes at
+the port with its data, or stays low, and the request waits, unacknowledged,
+and is carried out once during initialization. The core holds its done flag
+low through the reset and for several cycles after it, so the clear is
+released while the flag is low. A request whose acknowledge had already risen
+completes at the port, because the front holds ``reg_ack`` until ``reg_req``
+falls and does not send that request to the core again. ``make
+check-done-copy`` lists, on each routed top at SS and FF, the ``reg_clk``
+flip-flops that ``rst_n`` reaches through the copy, and requires exactly one.
 
 Constraints
 -----------

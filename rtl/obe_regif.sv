@@ -2,10 +2,14 @@
 // and holds each request's address and data while it crosses. The core side
 // on clk carries out one access at a time, either on the top's own registers
 // or over the configuration bus to one slice, and returns its busy and done
-// flags through synchronizers. The front starts a request only when both read
-// low, so that no acknowledge left from an earlier access can complete it. The
-// core reset clears the front's copy of the done flag at once, so an access
-// that the reset undoes stays pending and is carried out after it.
+// flags through synchronizers. The front starts a request only while the busy
+// flag's copy reads low, and the core lowers its done flag two cycles before
+// its busy flag, so that no done left from an earlier access can complete a
+// new request. The core reset clears the front's copy of the done flag at
+// once, so an access that the reset undoes stays pending and is carried out
+// after it. That copy changes asynchronously to reg_clk as the reset is
+// asserted, so exactly one reg_clk flip-flop, acknowledge_q, takes it. The
+// request, the read data and the held words never read the copy.
 module obe_regif
   import obe_pkg::*;
 (
@@ -37,11 +41,13 @@ module obe_regif
   input  logic [SLICES-1:0][31:0] cfg_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CORE_IDLE,
     CORE_ISSUE,
     CORE_WAIT,
-    CORE_DONE
+    CORE_DONE,
+    CORE_DROP,
+    CORE_RELEASE
   } core_state_t;
 
   // front
@@ -69,9 +75,12 @@ module obe_regif
   logic [SLICES-1:0][31:0] answer_data;
   logic [31:0]             answer;
 
-  // front handshake
-  assign start = reg_req & ~request_q & ~acknowledge_q & ~core_busy_seen & ~core_done_seen;
-  assign complete = request_q & core_done_seen;
+  // front handshake: acknowledge_q is the only flip-flop that takes the done
+  // flag's copy. request_q falls in the cycle after acknowledge_q rises, and
+  // reg_rdata loads the core's word in every cycle of a pending request, the
+  // last time at the edge where acknowledge_q rises.
+  assign start = reg_req & ~request_q & ~acknowledge_q & ~core_busy_seen;
+  assign complete = request_q & ~acknowledge_q & core_done_seen;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -80,7 +89,7 @@ module obe_regif
     end else begin
       if (start) begin
         request_q <= 1'b1;
-      end else if (complete) begin
+      end else if (acknowledge_q) begin
         request_q <= 1'b0;
       end
       if (complete) begin
@@ -97,7 +106,7 @@ module obe_regif
       held_address <= reg_addr;
       held_wdata <= reg_wdata;
     end
-    if (complete) begin
+    if (request_q && !acknowledge_q) begin
       reg_rdata <= core_rdata;
     end
   end
@@ -116,7 +125,10 @@ module obe_regif
   // core's state in the first cycle after reg_rst_n ends. The done flag's copy
   // is cleared by the raw core reset as it is asserted, because the core's own
   // flag falls only at the next clk edge and its copy would take two reg_clk
-  // edges more. The core holds its flag low when the clear is released.
+  // edges more. The core holds its flag low when the clear is released. The
+  // busy flag's copy is not cleared. Because the core lowers its done flag two
+  // clk cycles before its busy flag, the busy flag's copy never falls before
+  // the done flag's copy.
   obe_sync u_busy_sync (
     .clk(reg_clk),
     .rst_n(1'b1),
@@ -191,12 +203,25 @@ module obe_regif
             state <= CORE_DONE;
           end
         end
+        // The done flag falls two cycles before the busy flag (1.9 ns, far
+        // beyond a synchronizer's sampling window), so that the front's copy
+        // of the busy flag never reads low while its copy of the done flag
+        // still reads high.
         CORE_DONE: begin
           if (!request_seen) begin
-            core_busy <= 1'b0;
             core_done <= 1'b0;
-            state <= CORE_IDLE;
+            state <= CORE_DROP;
           end
+        end
+        CORE_DROP: begin
+          state <= CORE_RELEASE;
+        end
+        CORE_RELEASE: begin
+          core_busy <= 1'b0;
+          state <= CORE_IDLE;
+        end
+        default: begin
+          state <= CORE_IDLE;
         end
       endcase
     end

@@ -55,7 +55,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each is asserted asynchronously and released through obe_reset_sync in its own clock domain, and rst_n also clears the register front's copy of the core's done flag, which the core holds low while rst_n is released"
+reason = "each is asserted asynchronously and released through obe_reset_sync in its own clock domain, and rst_n also clears the register front's copy of the core's done flag, which the core holds low while rst_n is released and which one reg_clk flop alone, the front's acknowledge, takes"
 
 [[crossing]]
 scheme = "other"
@@ -82,7 +82,7 @@ reason = "held by the front from before its request rises until the core is done
 [[crossing]]
 scheme = "qualified"
 from = ["u_regif.core_rdata*"]
-reason = "held by the core from its done flag until the request falls, and taken in reg_clk on the synchronized done flag"
+reason = "held by the core from its done flag until the request falls, and loaded in reg_clk in each cycle of a pending request, the last time at the edge where the acknowledge rises on the synchronized done flag"
 
 [[allow]]
 what = "unread_input"
