@@ -93,9 +93,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff_full/logs
 SIGNOFF_CHECKS = checks-layout check-scan-slice check-scan-top check-xprop check-clamp-reserve \
-	check-cell-origin check-port-hold check-port-setup check-reset-outputs check-reset-bypass \
+	check-cell-origin check-port-hold check-port-setup check-reset-outputs check-reset-bypass check-done-copy \
 	checks-layout-bad checks-sim-bad check-clamp-reserve-bad check-flow-asserts-bad check-cell-origin-bad check-port-hold-bad \
-	check-port-setup-bad check-reset-outputs-bad check-reset-bypass-bad
+	check-port-setup-bad check-reset-outputs-bad check-reset-bypass-bad check-done-copy-bad
 
 # $(call signoff_lane,LEVELS,LANE) runs the levels in turn and writes a line
 # for each to the lane's tally
@@ -240,7 +240,7 @@ $(ECO_TOP_LAYOUT)/final/aboyne_obe.def $(ECO_TOP_LAYOUT)/final/aboyne_obe.odb $(
 # ECO revision: both levels' whole runs, then the own checks on its layouts.
 # The slice's chains are held to the record of the ECO stage, which joins
 # the new flops to them.
-ECO_CHECKS = checks-layout check-port-setup check-reset-outputs check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco check-flow-asserts-eco \
+ECO_CHECKS = checks-layout check-port-setup check-reset-outputs check-done-copy check-scan-slice check-scan-top check-xprop-netlist check-clamp-eco equiv-slice-eco check-flow-asserts-eco \
 	check-top-frozen check-top-frozen-bad check-handoff-bad
 ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_obe_eco/final \
 	CHECKS_OUT=build/checks_eco FLAT_OUT=build/checks_eco/flat FLAT_REVISION=eco CHECK_SLICE_LEF=build/obe_slice_eco/views/obe_slice.lef \
@@ -252,7 +252,7 @@ ECO_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco/final CHECK_TOP=build/aboyne_ob
 # Second ECO revision: both levels' whole runs, then the own checks on its
 # layouts. Its chains are the first ECO's, and its spare patch is proved
 # before routing, with the finder's and the proof's bad cases.
-ECO2_CHECKS = checks-layout check-port-setup check-reset-outputs check-scan-slice check-scan-top check-xprop-netlist equiv-slice-eco2 \
+ECO2_CHECKS = checks-layout check-port-setup check-reset-outputs check-done-copy check-scan-slice check-scan-top check-xprop-netlist equiv-slice-eco2 \
 	check-top-frozen-eco2 find-slice-eco2-bad equiv-spare-eco2 equiv-spare-eco2-bad check-def-splice-bad \
 	check-clear-asserts-eco2-bad
 ECO2_CHECK_VARS = CHECK_SLICE=build/obe_slice_eco2/final CHECK_TOP=build/aboyne_obe_eco2/final \

@@ -49,6 +49,16 @@ The register-side checks sample at ``reg_clk`` edges, so a ``reg_ack`` seen
 high up to one ``reg_clk`` period (4.0 ns) after ``rst_n`` fell may have
 risen before it and is accepted. A later one fails the run.
 
+The bench runs the RTL without delays, so it cannot place the fall of
+``rst_n`` a few hundred picoseconds ahead of the ``reg_clk`` edge at which an
+access completes, where the front's copy of the core's done flag is cleared
+while flops of the front are taking it. ``make check-done-copy`` covers that
+race on the routed tops instead: the timer lists, at SS and FF with sign-off's
+extraction, every ``reg_clk`` flop that ``rst_n`` reaches through the copy,
+and exactly one, the acknowledge, may be among them. Its bad case synthesizes
+the top with the read data loading on the copy and must find 33. No gate-level
+simulation with delays that moves ``rst_n`` across that edge was built.
+
 A register read is exact when nothing is in flight. A counter read during
 traffic must lie between the model's count 48 cycles before the request and its
 count at the acknowledge, because the model counts a message at the edge that

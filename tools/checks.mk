@@ -399,3 +399,40 @@ check-reset-bypass-bad:
 	CHECK_SDC=$(RESET_OUT)/bad/bypass_off.sdc $(RESET_BYPASS_RUN) > $(RESET_OUT)/bad/bypass_off.log 2>&1; test $$? -ne 0
 	grep -q "^FAIL reset bypass: the synchronizer reaches [0-9]* other endpoints" $(RESET_OUT)/bad/bypass_off.log
 	@grep "^FAIL" $(RESET_OUT)/bad/bypass_off.log
+
+# The reg_clk flip-flops that rst_n reaches through the register front's copy
+# of the core's done flag, which rst_n clears asynchronously: exactly one may
+# take it. Read at SS and FF on the routed top with sign-off's extraction where
+# sign-off has run. The bad case synthesizes the top from a copy of the sources
+# whose read data loads on the copy itself, and must find more than one.
+DONE_COPY_OUT = $(CHECKS_OUT)/done_copy
+DONE_COPY_BAD = $(DONE_COPY_OUT)/bad
+DONE_COPY_RUN = CHECK_RESET_PORT=rst_n CHECK_COPY='u_regif.u_done_sync.*' CHECK_SLICE_VIEWS=$(PORT_HOLD_VIEWS) \
+	$(CHECK_RUN) checks/done_copy.tcl
+
+# $(call done_copy_session,CORNER)
+define done_copy_session
+	CHECK_CORNER=$(1) CHECK_SDC=$(CHECK_TOP_FUNC_SDC) CHECK_TOP_DB=$(CHECK_TOP)/aboyne_obe.odb \
+	CHECK_TOP_SPEF=$(call reset_spef,$(1)) $(DONE_COPY_RUN) > $(DONE_COPY_OUT)/done_copy_$(1).log 2>&1 || \
+		{ grep "^FAIL" $(DONE_COPY_OUT)/done_copy_$(1).log || tail -3 $(DONE_COPY_OUT)/done_copy_$(1).log; exit 1; }
+	@grep -A2 "^done copy" $(DONE_COPY_OUT)/done_copy_$(1).log
+endef
+
+.PHONY: check-done-copy check-done-copy-bad
+check-done-copy: $(PORT_HOLD_OUT)/aboyne_obe.spef
+	@mkdir -p $(DONE_COPY_OUT)
+	$(call done_copy_session,SS)
+	$(call done_copy_session,FF)
+	@echo "check-done-copy: PASS, one reg_clk flip-flop takes the done flag's copy at SS and FF"
+
+check-done-copy-bad:
+	@rm -rf $(DONE_COPY_BAD) && mkdir -p $(DONE_COPY_BAD)/src
+	cp --parents $(TOP_SOURCES) $(DONE_COPY_BAD)/src/
+	sed -f tests/cases/done_copy_shared.sed rtl/obe_regif.sv > $(DONE_COPY_BAD)/src/rtl/obe_regif.sv
+	! cmp -s rtl/obe_regif.sv $(DONE_COPY_BAD)/src/rtl/obe_regif.sv
+	gatesyn tools/synth.tcl top $(DONE_COPY_BAD)/synth $(addprefix $(DONE_COPY_BAD)/src/,$(TOP_SOURCES)) \
+		> $(DONE_COPY_BAD)/synth.log 2>&1 || { tail -20 $(DONE_COPY_BAD)/synth.log; exit 1; }
+	CHECK_CORNER=SS CHECK_SDC=$(CHECK_TOP_FUNC_SDC) CHECK_NETLIST=$(DONE_COPY_BAD)/synth/aboyne_obe.v \
+		$(DONE_COPY_RUN) > $(DONE_COPY_BAD)/done_copy.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL done copy: rst_n reaches 33 reg_clk flip-flops through the copy" $(DONE_COPY_BAD)/done_copy.log
+	@grep "^FAIL" $(DONE_COPY_BAD)/done_copy.log

@@ -125,7 +125,7 @@ check-cell-origin-fast:
 # Own checks of the grade's layouts: flat timing of both levels at the
 # grade's clock, ports, scan, four-state reset, cells by origin, the
 # routed slice's proof, and the worst flat path of each class
-FAST_CHECKS = checks-layout check-port-setup check-port-hold check-reset-outputs check-reset-bypass check-scan-slice check-scan-top check-xprop-netlist \
+FAST_CHECKS = checks-layout check-port-setup check-port-hold check-reset-outputs check-reset-bypass check-done-copy check-scan-slice check-scan-top check-xprop-netlist \
 	equiv-slice-fast check-cell-origin-fast check-path-classes check-path-classes-bad
 FAST_CHECK_VARS = CHECK_SLICE=$(FAST_SLICE_LAYOUT)/final CHECK_TOP=$(FAST_TOP_LAYOUT)/final \
 	CHECKS_OUT=build/checks_fast FLAT_OUT=build/checks_fast/flat FLAT_REVISION=fast \
