@@ -15,3 +15,10 @@ lappend layout_sdc_lines \
 # The grade's top tree reaches 499 ps at SS, 65 ps after the slices' earliest
 # register, so its slices' clock pins take no extra buffer.
 set slice_clock_delay_cell ""
+
+# On the grade's top of release 1.3.2 sign-off read hold at FF 4.4 ps below
+# this stage on a path from a slice's trigger output into the merge (4.3 ps
+# here, -0.07 fs there): its capture clock runs nine buffers deeper than the
+# launch, and sign-off's extraction reads each of them slower. Hold is
+# repaired on the routed wires with 7 ps to spare, which leaves about 2.6 ps.
+set routed_hold_margin 7
