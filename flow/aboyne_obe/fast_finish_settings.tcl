@@ -12,9 +12,12 @@ set macro_views [dict create obe_slice [dict create lef $slice_dir/obe_slice.lef
 lappend layout_sdc_lines \
   {set_output_delay {*}$core -max 510 [get_ports {feed_tready trig_valid trig_data[*]}]}
 
-# The grade's top tree reaches 499 ps at SS, 65 ps after the slices' earliest
-# register, so its slices' clock pins take no extra buffer.
-set slice_clock_delay_cell ""
+# The grade's slices' clock pins take the base's buffer too. In release 1.3.1
+# the grade's top tree reached 499 ps at SS and its pins took none; the
+# release 1.3.2 placement gave a tree 50 ps later (mean top insertion 537.4
+# against 481.7 ps), and flat timing then read trig_data[17] at -6.0 ps,
+# because the flat port budgets count from the mean arrival over every
+# register, which the slices' early registers pull 61 ps before the top's.
 
 # On the grade's top of release 1.3.2 sign-off read hold at FF 4.4 ps below
 # this stage on a path from a slice's trigger output into the merge (4.3 ps
