@@ -18,8 +18,8 @@ and the commit.
 
 The ports are defined in the interface specification, and the budgets behind
 the figures here are derived in the specification. Sign-off figures come from
-the release 1.3.1 record run (run record "Release 1.3.1: three faults of
-the top level") unless another run is named. The slices' figures are those
+the release 1.3.2 record runs (run record "Release 1.3.2: the core reset
+and the register front's done copy") unless another run is named. The slices' figures are those
 of release 1.3, whose layouts they keep.
 
 Outline and layers
@@ -256,18 +256,18 @@ tester drives ``rst_n`` and ``reg_rst_n`` directly.
 ========= ================================ ========== ==============
 Chains    Registers                        Clock      Length
 ========= ================================ ========== ==============
-0 to 15   slice ``s`` chain ``k`` is 4s+k  clk        2,142 to 2,156
-16 to 22  top                              clk        736 to 762
+0 to 15   slice ``s`` chain ``k`` is 4s+k  clk        2,144 to 2,163
+16 to 22  top                              clk        745 to 757
 23        top, register port front         reg_clk    83
 ========= ================================ ========== ==============
 
 Each slice has four chains and the top eight of its own. The top passes the
 slices' chains to its ports with buffers only, so the block shows 24 chains
 on ``scan_in[23:0]`` and ``scan_out[23:0]``. The longest chain sets a load at
-2,156 shift cycles, about 21.6 us at 10 ns. The chains are stitched again by
+2,163 shift cycles, about 21.6 us at 10 ns. The chains are stitched again by
 clock leaf once the clock tree stands, so that few hops cross leaves. The
 scan shift simulation shifted every chain of both levels on the routed
-netlists of the fifth whole sign-off runs.
+netlists of the release 1.3.2 record runs (base chain lengths above).
 
 Registers
 ---------
@@ -421,8 +421,10 @@ Target                    Result
 Sign-off figures
 ----------------
 
-The release 1.3.1 runs gave SIGNOFF PASS at all eight levels, from one
-``make signoff`` on a clean checkout of ``a19c1ef``. The ECO tops' frozen
+The release 1.3.2 runs gave SIGNOFF PASS at all eight levels: the slices,
+the base top and the ECO tops from one ``make signoff`` on a clean checkout
+of ``4394c8b``, and the grade's two levels from ``make signoff-fast`` on
+``a14b63c``, which changes only the grade's top. The ECO tops' frozen
 checks compare their netlists with the previous revision's top, and ``make
 check-top-frozen`` and ``check-top-frozen-eco2`` require their DEF to equal
 that top's byte for byte.
@@ -431,21 +433,21 @@ that top's byte for byte.
 Figure                      slice        top          ECO slice    ECO top      ECO2 slice   ECO2 top
 =========================== ============ ============ ============ ============ ============ ============
 die area                    13,716 um2   102,654 um2  13,716 um2   102,654 um2  13,716 um2   102,654 um2
-cell area after routing     5,222 um2    3,010 um2    5,237 um2    3,010 um2    5,237 um2    3,010 um2
-setup slack, func at SS     +29.3 ps     +74.8 ps     +17.8 ps     +74.8 ps     +16.6 ps     +74.8 ps
-hold slack at FF            +3.9 ps      +3.2 ps      +3.1 ps      +3.2 ps      +3.0 ps      +3.2 ps
+cell area after routing     5,222 um2    3,024 um2    5,237 um2    3,024 um2    5,237 um2    3,024 um2
+setup slack, func at SS     +29.3 ps     +59.6 ps     +17.8 ps     +59.6 ps     +16.6 ps     +59.6 ps
+hold slack at FF            +3.9 ps      +2.5 ps      +3.1 ps      +2.5 ps      +3.0 ps      +2.5 ps
 IR drop, VDD                0.68%        1.80%        0.68%        1.80%        0.68%        1.80%
-power, workload at SS       82.6 mW      373.2 mW     82.6 mW      373.2 mW     82.5 mW      373.0 mW
+power, workload at SS       82.6 mW      373.3 mW     82.6 mW      373.3 mW     82.5 mW      373.1 mW
 =========================== ============ ============ ============ ============ ============ ============
 
 Flat timing over both levels reads setup at SS of +18.7, +10.3 and +10.0 ps
-and hold at FF of +4.4, +3.1 and +3.0 ps in the base, ECO and second ECO
+and hold at FF of +4.2, +3.1 and +3.0 ps in the base, ECO and second ECO
 revisions. The ports ``scan_out[15:0]`` carry a slice's chain end straight
-to the block's edge, and flat timing reads them at +38.7 ps or more against
-the 470 ps budget in every revision. Sign-off reads the reset bounds at SS
-at +109.1 ps from ``rst_n`` to ``trig_valid`` and +119.7 ps to
-``feed_tready`` (473 ps), and ``make check-reset-outputs`` reads +1,958.5 ps
-from ``reg_rst_n`` to ``reg_ack`` (2.4 ns).
+to the block's edge, and flat timing reads them at +60.3 ps or more against
+the 470 ps budget in every revision. ``make check-reset-outputs``, on
+sign-off's extraction at SS, reads the reset bounds at +101.1 ps from
+``rst_n`` to ``trig_valid`` and +169.2 ps to ``feed_tready`` (473 ps), and
++2,005.7 ps from ``reg_rst_n`` to ``reg_ack`` (2.4 ns).
 
 The 1.15 GHz grade:
 
@@ -453,17 +455,17 @@ The 1.15 GHz grade:
 Figure                      grade slice          grade top
 =========================== ==================== ====================
 die area                    13,716 um2           102,654 um2
-cell area after routing     5,258 um2            2,950 um2
-setup slack, func at SS     +29.8 ps             +6.4 ps
-hold slack at FF            +3.6 ps              +2.8 ps
-IR drop, VDD                0.74%                1.94%
-power, workload at SS       89.4 mW              403.5 mW
-logic leakage, SS and FF    194.5 uW, 13.2 uW    133.2 uW, 11.3 uW
+cell area after routing     5,258 um2            3,077 um2
+setup slack, func at SS     +29.8 ps             +26.1 ps
+hold slack at FF            +3.6 ps              +4.4 ps
+IR drop, VDD                0.74%                1.95%
+power, workload at SS       89.4 mW              404.3 mW
+logic leakage, SS and FF    194.5 uW, 13.2 uW    173.3 uW, 14.9 uW
 =========================== ==================== ====================
 
-Flat timing of the grade reads setup at SS of +19.9 ps and hold at FF of
-+4.3 ps at 0.869 ns, and its scan outputs at +66.3 ps or more. Sign-off
-reads its reset bounds at SS at +105.4 ps to ``trig_valid`` and +104.9 ps
+Flat timing of the grade reads setup at SS of +23.7 ps and hold at FF of
++6.4 ps at 0.869 ns, and its scan outputs at +93.6 ps or more. Sign-off
+reads its reset bounds at SS at +78.1 ps to ``trig_valid`` and +147.3 ps
 to ``feed_tready`` (399 ps). Its IR drop
 adds to 2.68% of 0.63 V on VDD, within the 3% that the chip allows the
 block, and its leakage at SS is given beside it because the grade's

@@ -333,9 +333,9 @@ so a new netlist changes only the first two rows.
 Level                               Estimate  Synthesized  Run
 =================================== ========= ============ =====================
 ``obe_slice``                       24,000    24,850       fifth whole sign-off
-``aboyne_obe``, own logic           16,000    11,248       release 1.3.1 record
-unique, one slice and the top       40,000    36,098       sum
-whole block, four slices and top    112,000   110,648      sum
+``aboyne_obe``, own logic           16,000    11,281       release 1.3.2 record
+unique, one slice and the top       40,000    36,131       sum
+whole block, four slices and top    112,000   110,681      sum
 =================================== ========= ============ =====================
 
 The slice is 3.5% over its estimate and the top 30% under it. At the

@@ -109,3 +109,8 @@ record-5cc6d15,all eight levels,record run of 5cc6d15: SIGNOFF PASS at all eight
 top-signoff-11,aboyne_obe,whole sign-off (release 1.3.1 record of a19c1ef; ECO tops equal),74.79,not given,3.21,370,0,101181,70.9,15065,runs/release_1_3_1.rst
 fast-top-signoff-3,aboyne_obe_fast,whole sign-off (release 1.3.1 record of a19c1ef),6.43,not given,2.77,16,0,101181,70.8,14364,runs/release_1_3_1.rst
 flat-1.3.1,aboyne_obe,flat timing of the release (base 18.7/4.4; ECO 10.3/3.1; second ECO 10.0/3.0; grade 19.9/4.3),18.7,not given,4.4,not run,not run,101181,not given,not given,runs/release_1_3_1.rst
+fast-top-signoff-4,aboyne_obe_fast,whole sign-off of the grade's first release 1.3.2 top (routed hold repair at 4 ps; hold at FF -0.07 fs; stopped after its slack check),not given,not given,-0.0001,not given,not run,101181,not given,not given,runs/release_1_3_2.rst
+record-4394c8b,all eight levels,record run of 4394c8b: SIGNOFF PASS at all eight levels; grade flat setup -6.0 ps at trig_data[17] (signoff: 67 passed; 2 failed),59.6,not given,2.5,not run,0,101181,70.9,15304,runs/release_1_3_2.rst
+top-signoff-12,aboyne_obe,whole sign-off (release 1.3.2 record of 4394c8b; ECO tops equal),59.62,not given,2.55,757,0,101181,70.9,15304,runs/release_1_3_2.rst
+fast-top-signoff-5,aboyne_obe_fast,whole sign-off (release 1.3.2 record of a14b63c; slice clock pins buffered),26.13,not given,4.39,616,0,101181,70.9,15467,runs/release_1_3_2.rst
+flat-1.3.2,aboyne_obe,flat timing of the release (base 18.7/4.2; ECO 10.3/3.1; second ECO 10.0/3.0; grade 23.7/6.4),18.7,not given,4.2,not run,not run,101181,not given,not given,runs/release_1_3_2.rst

@@ -1,64 +1,64 @@
 name,figure,value
 aboyne_obe,bench_accepted_per_kcycle,1000
 aboyne_obe,bench_latency_cycles,16
-aboyne_obe,cell_area_um2,3009.53
+aboyne_obe,cell_area_um2,3023.95
 aboyne_obe,core_area_um2,101181
 aboyne_obe,die_area_um2,102654
-aboyne_obe,excepted_endpoints,1130
+aboyne_obe,excepted_endpoints,976
 aboyne_obe,exceptions,17
-aboyne_obe,hold_slack_ns,0.003209
+aboyne_obe,hold_slack_ns,0.002549
 aboyne_obe,max_delays_ns,14.943
 aboyne_obe,period_ns,0.943
-aboyne_obe,power_mw,373.178
-aboyne_obe,setup_slack_ns,0.074785
-aboyne_obe,synth_cells,11248
-aboyne_obe,timed_endpoints,22902
-aboyne_obe,wire_length_um,284503
+aboyne_obe,power_mw,373.282
+aboyne_obe,setup_slack_ns,0.059622
+aboyne_obe,synth_cells,11281
+aboyne_obe,timed_endpoints,22906
+aboyne_obe,wire_length_um,287742
 aboyne_obe_eco,bench_accepted_per_kcycle,1000
 aboyne_obe_eco,bench_latency_cycles,16
-aboyne_obe_eco,cell_area_um2,3009.53
+aboyne_obe_eco,cell_area_um2,3023.95
 aboyne_obe_eco,core_area_um2,101181
 aboyne_obe_eco,die_area_um2,102654
-aboyne_obe_eco,excepted_endpoints,1130
+aboyne_obe_eco,excepted_endpoints,976
 aboyne_obe_eco,exceptions,17
-aboyne_obe_eco,hold_slack_ns,0.003209
+aboyne_obe_eco,hold_slack_ns,0.002549
 aboyne_obe_eco,max_delays_ns,14.943
 aboyne_obe_eco,period_ns,0.943
-aboyne_obe_eco,power_mw,373.152
-aboyne_obe_eco,setup_slack_ns,0.074785
-aboyne_obe_eco,synth_cells,11248
-aboyne_obe_eco,timed_endpoints,22918
-aboyne_obe_eco,wire_length_um,284503
+aboyne_obe_eco,power_mw,373.254
+aboyne_obe_eco,setup_slack_ns,0.059622
+aboyne_obe_eco,synth_cells,11281
+aboyne_obe_eco,timed_endpoints,22922
+aboyne_obe_eco,wire_length_um,287742
 aboyne_obe_eco2,bench_accepted_per_kcycle,1000
 aboyne_obe_eco2,bench_latency_cycles,16
-aboyne_obe_eco2,cell_area_um2,3009.53
+aboyne_obe_eco2,cell_area_um2,3023.95
 aboyne_obe_eco2,core_area_um2,101181
 aboyne_obe_eco2,die_area_um2,102654
-aboyne_obe_eco2,excepted_endpoints,1130
+aboyne_obe_eco2,excepted_endpoints,976
 aboyne_obe_eco2,exceptions,17
-aboyne_obe_eco2,hold_slack_ns,0.003209
+aboyne_obe_eco2,hold_slack_ns,0.002549
 aboyne_obe_eco2,max_delays_ns,14.943
 aboyne_obe_eco2,period_ns,0.943
-aboyne_obe_eco2,power_mw,372.96
-aboyne_obe_eco2,setup_slack_ns,0.074785
-aboyne_obe_eco2,synth_cells,11248
-aboyne_obe_eco2,timed_endpoints,22918
-aboyne_obe_eco2,wire_length_um,284503
+aboyne_obe_eco2,power_mw,373.062
+aboyne_obe_eco2,setup_slack_ns,0.059622
+aboyne_obe_eco2,synth_cells,11281
+aboyne_obe_eco2,timed_endpoints,22922
+aboyne_obe_eco2,wire_length_um,287742
 aboyne_obe_fast,bench_accepted_per_kcycle,1000
 aboyne_obe_fast,bench_latency_cycles,16
-aboyne_obe_fast,cell_area_um2,2950.28
+aboyne_obe_fast,cell_area_um2,3076.66
 aboyne_obe_fast,core_area_um2,101181
 aboyne_obe_fast,die_area_um2,102654
-aboyne_obe_fast,excepted_endpoints,1130
+aboyne_obe_fast,excepted_endpoints,976
 aboyne_obe_fast,exceptions,17
-aboyne_obe_fast,hold_slack_ns,0.002769
+aboyne_obe_fast,hold_slack_ns,0.004385
 aboyne_obe_fast,max_delays_ns,14.869
 aboyne_obe_fast,period_ns,0.869
-aboyne_obe_fast,power_mw,403.516
-aboyne_obe_fast,setup_slack_ns,0.006431
-aboyne_obe_fast,synth_cells,11151
-aboyne_obe_fast,timed_endpoints,22918
-aboyne_obe_fast,wire_length_um,272232
+aboyne_obe_fast,power_mw,404.341
+aboyne_obe_fast,setup_slack_ns,0.026134
+aboyne_obe_fast,synth_cells,11295
+aboyne_obe_fast,timed_endpoints,22922
+aboyne_obe_fast,wire_length_um,293466
 obe_slice,bench_accepted_per_kcycle,1000
 obe_slice,bench_latency_cycles,16
 obe_slice,cell_area_um2,5222.31
