@@ -119,8 +119,10 @@ top logic leakage at SS from 133.2 to 173.3 uW.
   waits for the busy flag's copy alone, which the core now lowers two
   `clk` cycles after its done flag. Where `rst_n` meets the completing
   edge, the access either completes with its data or waits and is carried
-  out once after the reset. The handshake's cycle counts at the port are
-  unchanged.
+  out once after the reset. An access from an idle port takes the same
+  `reg_clk` cycles as before. One raised as soon as the previous
+  `reg_ack` has fallen can wait up to two `reg_clk` cycles more for the
+  copy of the core's busy flag to read low.
 - `make check-done-copy` (new, with its bad case) failed with 79 flops on
   the routed tops of release 1.3.1 in every revision and the grade, at SS
   and FF, and passes with one on this release's tops. The locked bench
